@@ -44,9 +44,9 @@ SYNTH_INPUTS     := $(RTL) flow/config.mk constraints/lira_oct.flow.sdc constrai
                     $(PLATFORM)/.kit_sha256
 FLOORPLAN_INPUTS := flow/floorplan.mk $(wildcard flow/floorplan/*.tcl) $(wildcard flow/pdn.tcl) \
                     flow/scan/swap_flops.tcl flow/hooks/set_rc.tcl
-PLACE_GP_INPUTS  := flow/scan/stitch_chains.tcl flow/hooks/post_global_place.tcl flow/hooks/checks.tcl
-PLACE_INPUTS     := flow/hooks/post_detail_place.tcl
-CTS_INPUTS       := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
+PLACE_GP_INPUTS  := flow/scan/stitch_chains.tcl flow/spares/insert_spares.tcl flow/hooks/post_global_place.tcl flow/hooks/checks.tcl
+PLACE_INPUTS     := flow/hooks/post_detail_place.tcl flow/spares/fix_spares.tcl
+CTS_INPUTS       := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/scan/restitch_chains.tcl
 ROUTE_INPUTS     :=
 FINAL_INPUTS     := flow/hooks/post_final_report.tcl
 
@@ -165,8 +165,8 @@ ci-flow: place
 # The two-copy check on the abstract of the placed database, which has the
 # outline, pins, feed landings and reserved tracks of the routed block.
 ci-integration: place
-	$(MAKE) --no-print-directory views-check-bad VIEWS=$(BUILD_DIR)/ci_views
-	$(MAKE) --no-print-directory integration-check integration-check-bad \
+	$(MAKE) --no-print-directory views-check-bad views-compare-bad VIEWS=$(BUILD_DIR)/ci_views
+	$(MAKE) --no-print-directory views-compare views-envelope-bad integration-check integration-check-bad \
 	  VIEWS=$(BUILD_DIR)/ci_views VIEWS_ODB=$(ORFS_RESULTS)/3_place.odb
 
 ci: mutants check-cases ci-flow early ci-integration
@@ -183,9 +183,10 @@ include mk/checks.mk
 # checks and sign-off. Each step runs even when an earlier check fails, and
 # the target fails if any of them did.
 signoff:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(VIEWS)
 	$(MAKE) --no-print-directory eco
 	status=0; \
+	$(MAKE) --no-print-directory -k views views-compare || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \

@@ -6,7 +6,7 @@ Lira-OCT Own Sign-off Scripts
 =========
 
 The sign-off command judges most of the block's limits. The targets of the
-Lira-OCT Block Specification that it does not measure are checked by eight
+Lira-OCT Block Specification that it does not measure are checked by nine
 scripts in ``scripts/checks``. Each one reads a final view of the block (the
 netlist, the routed database or the GDS) or the RTL, prints its figures and
 ends with one verdict line. Routing DRC, LVS, IR drop, slack, port skew, clock
@@ -27,6 +27,7 @@ Script                      Target                                      Limit   
 ``upper_layers_gds.py``     no shape on V7, M8, V8 or M9                none                         final GDS
 ``scan_shift.py``           every scan chain shifts its length          8 chains                     final netlist, chain report
 ``reset_x.py``              no unknown control output after reset       none                         RTL and macro models
+``spare_grid.py``           spare-cell groups and their reach           1% of logic cells, 25 um     final database
 ==========================  ==========================================  ===========================  ===================================
 
 ``netlist_reader.py``, ``odb_session.py`` and ``gds_layers.py`` hold the
@@ -42,7 +43,7 @@ reading code that several scripts share. The database scripts run inside
 when any of them fails. Each script also has its own target
 (``check-slvt``, ``check-cell-count``, ``check-utilization``,
 ``check-reserved-odb``, ``check-reserved-gds``, ``check-upper-layers``,
-``check-scan-shift``, ``check-reset-x``). The inputs are variables of
+``check-scan-shift``, ``check-reset-x``, ``check-spare-grid``). The inputs are variables of
 ``mk/checks.mk``, listed in the following table with their defaults.
 
 ====================  =============================================================
@@ -90,7 +91,8 @@ The count and its ratio to the planned 68,400 are printed. The planned count
 is the specification's corrected size for two pipes (its size section), which
 replaced the first estimate of about 48,000. The project reads it as 0.75 to
 1.25 times the planned count (51,300 to 85,500 cells). An unplaced standard
-cell fails the check.
+cell fails the check. Spare cells (``spare_*``, tie cells included) are left
+out of the count and printed on a line of their own.
 
 3.3 Outline and utilization
 ---------------------------
@@ -154,7 +156,9 @@ bits arrive in order with one polarity, because each SDFH link inverts the
 data through QN. The outputs of the chain's first and last flop are compared
 in the same way, after one cycle and after the chain's length. When
 ``scan_out`` misses, the script reports the chain length that the output
-actually follows, if there is one.
+actually follows, if there is one. The spare flops (``spare_*``) have no scan
+twin and are not shifted. They are counted by name and printed, and a chain
+report that lists one fails the check.
 
 The chain report of ``flow/scan/stitch_chains.tcl`` gives the order and
 length. Its format is given in the following table.
@@ -196,6 +200,34 @@ with its source line and fails. Icarus messages that it does not fully support
 a construct but compiled it (constant selects in ``always_*`` processes) are
 printed as warnings.
 
+3.8 Spare cells
+---------------
+
+``spare_grid.py`` reads the spare groups of the final database by their names
+(``spare_g<column>_<row>_<cell>``). The logic cells are the placed standard
+cells without taps, fill, decap, tie cells and spares. The check passes when
+all of the following hold:
+
+- the spare cells, tie cells left out, number at least 1% of the logic cells,
+- every group holds an inverter, a buffer, an inverting and a non-inverting
+  gate of two and of three inputs, an AOI or OAI, an AO22, XOR2, XNOR2 or
+  MUX2, a non-scan flip-flop, a TIELO and a TIEHI,
+- every spare cell is RVT (``_ASAP7_75t_R``),
+- every logic cell's centre lies within 25 um of a group centroid, the mean of
+  its cells' centres,
+- every spare input, except the flop's CLK, is on a net driven by a tie cell
+  of its own group alone, and every tie net reaches only inputs of its group,
+- every spare output drives nothing,
+- the spare flop's CLK is on a net with a driver that is neither a spare nor
+  a tie cell,
+- every spare cell is fixed (``FIRM`` or ``LOCKED`` in the database, ``FIXED``
+  in DEF).
+
+A ``spare_*`` instance outside the naming also fails the check. A used spare
+is renamed from ``spare_`` to ``eco_`` by a metal-only change (Lira-OCT
+Implementation Flow, section 7.5), so the check judges the cells that are
+left.
+
 4. Failure cases
 ================
 
@@ -203,7 +235,9 @@ printed as warnings.
 case does not end as expected. The bad inputs are kept in
 ``tests/cases/checks``. ``make_scan_cases.py`` and ``make_layout_cases.py``
 wrote them, and the second also writes the good layouts into
-``build/checks/cases`` at every run. The cases are listed in the following
+``build/checks/cases`` at every run. ``make_spare_cases.py`` writes the spare
+layouts there at every run, with 12 groups on a 108 x 72 um die built from
+the group table of ``flow/spares/insert_spares.tcl``. The cases are listed in the following
 table with the verdict that was seen.
 
 =========================  =========================================  ========  ===========================================================
@@ -228,6 +262,15 @@ Case                       Input                                      Expected  
 ``scan_good``              ``scan_good.v`` (gated clock, inverter)    pass      PASS 8 chains, 46 flops
 ``scan_report_cut``        chain report cut after chain 4             fail (2)  FAIL no line for chain 5, 6, 7
 ``reset_x_bad``            ``reset_x_bad.sv``, ``cpl_valid`` unreset  fail (1)  FAIL 600 unknown control-output samples (cpl_valid)
+``spare_good``             generated DEF, 12 groups                   pass      PASS 252 spare cells (3.82% of 6601), worst reach 17.80 um
+``spare_dropped``          group g0_0 left out                        fail (1)  FAIL reach, worst 37.83 um
+``spare_slvt``             XOR2 of g2_1 swapped to SLVT               fail (1)  FAIL flavour
+``spare_mixed``            BUF and flop left out of g3_2              fail (1)  FAIL mix
+``spare_wired``            output loaded, input on another group's    fail (1)  FAIL ties, loads
+                           tie
+``spare_placed``           spares PLACED, not fixed                   fail (1)  FAIL status
+``spare_crowded``          26,401 logic cells for 252 spares          fail (1)  FAIL count, 252 fewer than 265
+``spare_missing``          no file                                    fail (2)  FAIL missing database
 =========================  =========================================  ========  ===========================================================
 
 5. Runs on design data
@@ -249,6 +292,9 @@ Script                      Input                                         Result
 ``scan_shift.py``           synthesized stand-in netlist, models only     compiled with the script's models, 2,000 cycles in 6 s
 ``reserved_tracks_gds.py``  not run on design data                        no GDS of the block exists
 ``upper_layers_gds.py``     not run on design data                        no GDS of the block exists
+``spare_grid.py``           run 05's global placement with the spares,    PASS, 40 groups, 840 spare cells (1.35% of 62,040),
+                            legalized, fixed and clock tree built         worst reach 19.85 um
+``spare_grid.py``           run 05's ECO ``6_final.odb``                  FAIL (2), no spare cell, as expected for release 1.0
 ==========================  ============================================  ==========================================================
 
 The stand-in databases carry a netlist of other cells than the final block,

@@ -267,3 +267,146 @@ Target                   Work
 ``NUM_CORES`` defaults to 8 and can be set on the command line, as can
 ``BUILD`` for another build folder, for example
 ``make BUILD=build/trial NUM_CORES=6 place``.
+
+7. Spare cells and metal-only changes
+=====================================
+
+7.1 Grid
+--------
+
+Spare cells are placed in the base layers so that a late functional fix can
+be made on the metal layers alone. ``flow/spares/insert_spares.tcl`` adds them
+in ``flow/hooks/post_global_place.tcl`` after the chains are stitched, and
+``flow/spares/fix_spares.tcl`` fixes them at the end of
+``flow/hooks/post_detail_place.tcl``, once detailed placement has legalized
+them. Later stages, the ECO and fill therefore leave them where they are.
+
+The groups sit on a grid of 8 columns and 5 rows over the core
+(217.674 x 144.990 um), which gives a pitch of 27.21 x 29.00 um. The farthest
+point of a grid cell is 19.9 um from its centre, so every standard cell lies
+within the specification's 25 um of a group centroid with 5 um left for
+points that must move off a macro. A group fills four rows about its grid
+point. When one of those rows is missing (a macro with its row halo) or a
+placement blockage lies under the group, the group moves to the nearest free
+origin within 25 um. A point with no free origin is skipped with a message.
+The script stops the flow when a standard cell ends up more than 25 um from
+every group centroid, or when fewer than 700 spare cells result, and writes
+each group's origin, centroid and shift to ``spare_cells.txt`` in the
+reports folder.
+
+Release 1.1 aims at no more than 67,500 placed cells, so the specification's
+1% comes to 675 spare cells. The grid gives 40 groups of 21 spare cells, that
+is 840 spare cells and 80 tie cells.
+
+7.2 Group contents
+------------------
+
+Each group holds the cells listed in the following table. Every cell is RVT.
+The drive is the smallest that the flow's ``DONT_USE`` list allows, because
+it bars every fractional drive (``x1p*``, ``xp*``). AND2 and OR2 therefore
+come at x2. The RVT libraries have no MUX2, so a multiplexer is made from
+AO22 and an inverter of the group, and XOR2 and XNOR2 are provided as well.
+
+=============  ========================  =====  ==============
+Cell suffix    Cell                      Count  Inputs tied to
+=============  ========================  =====  ==============
+``inv0/1``     INVx1_ASAP7_75t_R         2      low
+``buf``        BUFx2_ASAP7_75t_R         1      low
+``nand2a/b``   NAND2x1_ASAP7_75t_R       2      high
+``nor2a/b``    NOR2x1_ASAP7_75t_R        2      low
+``and2``       AND2x2_ASAP7_75t_R        1      high
+``or2``        OR2x2_ASAP7_75t_R         1      low
+``nand3``      NAND3x1_ASAP7_75t_R       1      high
+``nor3``       NOR3x1_ASAP7_75t_R        1      low
+``and3``       AND3x1_ASAP7_75t_R        1      high
+``or3``        OR3x1_ASAP7_75t_R         1      low
+``aoi21``      AOI21x1_ASAP7_75t_R       1      low
+``oai21``      OAI21x1_ASAP7_75t_R       1      low
+``aoi22``      AOI22x1_ASAP7_75t_R       1      low
+``oai22``      OAI22x1_ASAP7_75t_R       1      low
+``ao22``       AO22x1_ASAP7_75t_R        1      low
+``xor2``       XOR2x1_ASAP7_75t_R        1      low
+``xnor2``      XNOR2x1_ASAP7_75t_R       1      low
+``dff``        DFFHQNx1_ASAP7_75t_R      1      D low, CLK on ``clk_core``
+``tielo``      TIELOx1_ASAP7_75t_R       1      drives the low net
+``tiehi``      TIEHIx1_ASAP7_75t_R       1      drives the high net
+=============  ========================  =====  ==============
+
+A group's instances are named ``spare_g<column>_<row>_<suffix>`` and its tie
+nets ``spare_g<column>_<row>_low`` and ``spare_g<column>_<row>_high``. Outputs
+are left open. VDD and VSS are connected by the script. The NAND and AND
+gates take the high net, so that both tie cells have loads.
+
+7.3 Spare flop clock
+--------------------
+
+The spare flop's CLK is connected at global placement to the net that the
+ungated ``clk_core`` registers use, which is the ``clk_core`` port's net. When
+the port has a buffer, the script follows it to the net behind. The tree
+builder then takes the spare flops as sinks of the register tree, so their
+clock needs no change when a fix uses one.
+
+The flop is a DFFHQNx1, which has no scan twin. It is added after the scan
+swap and the stitching, so it has no SI or SE and stays outside the chains.
+Its D is tied low and its QN drives nothing, so it has no effect on the scan
+patterns.
+
+Every spare cell except the flop, and both tie nets, are marked dont_touch in
+the database, so repair_design and repair_timing neither resize nor rebuffer
+them. The flop is left unmarked, because a dont_touch instance on a clock net
+stops the tree builder (ODB-0370).
+
+7.4 Trial on the 1.0 placement
+------------------------------
+
+The scripts were tried on a copy of run 05's global placement
+(``3_3_place_gp.odb``), followed by repair_design, repair_timing,
+detailed placement, ``fix_spares.tcl`` and clock_tree_synthesis in one
+OpenROAD session at the slow corner. The tree was built with BUFx4 and
+without the project's CTS hooks, so the macro clock pins stayed on it. The
+results are listed in the following table.
+
+===================================  ===================================================
+Item                                 Result
+===================================  ===================================================
+groups                               40 of 40 grid points, four of them moved off a macro
+                                     (g3_0 and g3_4 by 16.2 um, g4_0 and g4_4 by 2.7 um)
+cells                                23 a group, 920 in all, 840 without the tie cells
+share                                1.40% of the 59,967 logic cells at global placement
+worst distance to a centroid         22.03 um at global placement, 19.85 um legalized
+check_placement after legalization   no violation, 920 cells FIRM
+repair and clock tree                no spare cell resized, 880 cells and 80 tie nets
+                                     still dont_touch
+clock tree                           1,706 register sinks, all 40 spare flops on tree buffers
+===================================  ===================================================
+
+The full flow with the spares, and sign-off on it, have not been run.
+
+7.5 Rules of a metal-only change
+--------------------------------
+
+A metal-only change may alter M1 to M7 and the vias V1 to V6. The base layers
+and V0 must stay as released, so every cell keeps its master and its place.
+Signals route on M2 to M7, and the M1 shapes inside the cells stay as they
+are.
+
+A netlist change is mapped to spare cells as follows.
+
+- Each new gate takes a spare cell of the same function from the group whose
+  centroid lies nearest to the gate's drivers and loads. Inversions take an
+  inverter of the same group, and a multiplexer takes an AO22 and an
+  inverter.
+- The used cell's inputs are cut from the tie net and wired to the new
+  drivers, and its output is routed to its loads.
+- A new flop is taken from the nearest group. Its clock is already on the
+  tree, so only D and QN are rewired.
+- The dont_touch mark is removed from the used cells and their tie net in
+  the database before the change, and a used cell is renamed from ``spare_``
+  to ``eco_`` so that the spare check counts only the cells that are left.
+
+A metal-only change is checked again with equivalence of the changed netlist
+against the new RTL, gate-level simulation, timing in every mode and corner
+with its own extraction, DRC, LVS, IR drop, and the comparison of the new
+abstract with the released one. The own checks, the spare check included,
+run on the changed database. No script yet compares the base layers and V0
+of the changed GDS with the released GDS.

@@ -26,8 +26,8 @@ and named as such, and it is replaced when that run is signed off.
 ---------
 
 ``make views`` writes the files of the following table into ``build/views``,
-from the ECO variant's results (``VIEWS_RESULTS``). Nothing in that folder is
-committed. ``SHA256SUMS`` beside them lists their checksums.
+from the ECO variant's results (``VIEWS_RESULTS``). ``SHA256SUMS`` beside them
+lists their checksums.
 
 =============================  ================================================================
 File                           Content and source
@@ -47,6 +47,16 @@ File                           Content and source
 ``lira_oct_integration.rst``   the tables of sections 3 and 4 for the signed-off database
 ``make_platform.py``           the script that derives the seven-metal technology
 =============================  ================================================================
+
+The abstract and the three timing models are also committed in ``views/``, as
+``lira_oct.lef``, ``lira_oct_ss.lib``, ``lira_oct_tt.lib`` and
+``lira_oct_ff.lib``. ``make views-commit`` copies them there from
+``build/views`` after a run, once the abstract has passed the comparison of
+section 2.4. ``make signoff`` builds the views after the ECO, and sign-off
+then requires each committed file to equal the one just built (the Liberty
+figures within 1% or 0.5 ps). Until the views of release 1.1 are committed,
+the four files are those of release 1.0. ``views/release_1.0/lira_oct.lef``
+holds the release 1.0 abstract as the reference for section 2.4.
 
 The kit has no layout for the four SRAM masters, so the GDS holds them as
 empty cells named after the masters (``fakeram_256x64`` and the three
@@ -78,7 +88,7 @@ Layer      Content
 M1 to M3   obstruction over the whole block
 M4, M5     obstruction over the whole block, with a notch of one spacing around each pin
 M6         obstruction over the whole block
-M7         the supply pins and one obstruction for each M7 wire of the block, nothing else
+M7         the supply pins and the release 1.0 envelope as obstructions, nothing else
 =========  ================================================================================
 
 Each VDD and VSS landing is one port of its pin, made of the landing's 16 M7
@@ -86,6 +96,25 @@ stubs. The reserved-track blockages of the database are routing blockages of
 the block's own router and are not written. OpenROAD's ``write_abstract_lef``
 covers M7 with one obstruction over nearly the whole block, with or without
 ``-bloat_occupied_layers``, which would close the reserved tracks (run 03).
+
+The M7 obstructions are a fixed envelope, the 534 M7 obstructions of the
+release 1.0 abstract (made from the ECO database of run 05). Each is a signal
+wire of 0.032 um width on a free track. The envelope is committed as
+``views/m7_envelope.txt`` and is generated from the reference abstract by
+``scripts/views/m7_envelope.py`` (``make views-envelope``). Release 1.1 routes
+its signals on M2 to M6 only and keeps the M7 supply grid and landings, so it
+has no M7 signal wire, and its abstract still obstructs the same M7 area as
+release 1.0. The NIC can therefore take the new abstract without a change at
+its top.
+
+``abstract_lef.py`` reads the envelope (``--m7-envelope``) and the reserved
+tracks (``--grid``). It stops without writing the abstract when an envelope
+rectangle lies outside the die or within one spacing of a reserved wire, or
+when an M7 shape of the block lies inside no envelope rectangle. Supply shapes
+under a landing are the pins themselves and are not tested. The message names
+the net or instance of the shape and the reserved track that it blocks.
+``make views-envelope-bad`` adds an M7 wire on the reserved track at
+x = 57.616 um to a copy of the database and requires the abstract to stop.
 
 ``scripts/views/check_lef.py`` reads the abstract and fails when an M7 pin or
 obstruction comes within one M7 spacing (0.032 um) of a reserved wire, when a
@@ -125,6 +154,37 @@ SS      237 to 366         127 to 149
 TT      185 to 292         97 to 111
 FF      154 to 250         81 to 90
 ======  =================  =================
+
+2.4 Comparison with release 1.0
+--------------------------------
+
+``scripts/views/compare_abstracts.py`` compares an abstract with the
+reference and prints one PASS or FAIL line for each of the following items.
+
+===============  ====================================================================
+Item             Equal when
+===============  ====================================================================
+macro            the macro has the same name
+outline          ``SIZE`` and ``ORIGIN`` are the same
+pins             the same pins, each with the same ``DIRECTION``, ``USE`` and ports,
+                 every port with the same rectangles on the same layers
+M7 obstructions  the same set of rectangles
+===============  ====================================================================
+
+Obstructions on M1 to M6 are not compared, because the abstract derives them
+from the pins. The script exits with 1 on a difference and with 2 when either
+file is missing or has a line that it does not parse. ``make views-compare``
+compares the abstract just built and the committed ``views/lira_oct.lef`` with
+the reference. ``make views-compare-bad`` requires the reference to pass
+against itself, and a copy with ``op_in_valid`` moved one M4 track
+(0.048 um) north and a copy cut off after 3,000 lines to fail.
+
+``abstract_lef.py`` with the envelope was run on the release 1.0 ECO
+database. Its abstract has the outline, the 400 pins with their 602 ports and
+the 534 M7 obstructions of the release 1.0 abstract. The two files differ only
+in three comment lines of the header, which name the database path of the run
+and describe the M7 obstructions as the envelope. The abstract of run 05's
+placed database also passed the comparison.
 
 3. Placement
 ============

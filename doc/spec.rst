@@ -534,11 +534,42 @@ of the typical corner, 0.7 V, so the budget is 21 mV on VDD and 21 mV on VSS,
 counted from the M7 feed points. The drop of the NIC's grid up to the feeds is
 outside this budget. The calculation includes the V6 cuts under each feed,
 because on a sparse feed grid the cuts under one feed can take half of the
-budget. It uses the
-workload's power with the SRAM powers of section 3, which add up to 56 mW.
-The expected block power is 80 to 100 mW, about 143 mA per rail at 100 mW.
+budget. It uses the workload's power with the SRAM powers of section 3,
+which add up to 56 mW.
 
 SLVT cells must stay at or below 35% of the instances.
+
+7.7 Power
+---------
+
+Sign-off reports the power of the sustained workload at the typical corner,
+with the activity of the testbench's workload run. Its figure is the sum of
+three parts, shown for release 1.0 (run 07) in the following table.
+
+===================================================  ========  ================================================
+Part                                                 Power     Source
+===================================================  ========  ================================================
+standard cells, internal                             9.10 mW   cell Liberty, workload activity
+standard cells, switching                            4.64 mW   extracted net capacitance, workload activity
+standard cells, leakage                              0.17 mW   cell Liberty, TT
+SRAM macros, Liberty                                 67.23 mW  kit's fakeram and fakeregfile tables (2.45 mW
+                                                               of it leakage)
+SRAM macros, the specification's power of section 3  56.0 mW   added by the sign-off power check
+Total                                                137.1 mW
+===================================================  ========  ================================================
+
+The two SRAM parts describe the same 19 macros. The kit's fake macros carry
+placeholder power tables, and the sign-off check adds the specification's
+SRAM powers on top of them, so the macros are counted twice. Of the standard
+cells' 13.9 mW, the clock network takes 6.2 mW, combinational cells 3.9 mW and
+sequential cells 3.8 mW.
+
+The block's own expectation is therefore about 70 mW (the standard cells plus
+the specification's 56 mW of SRAM), about 100 mA per rail. The sign-off figure
+is expected at 130 to 145 mW while it counts both SRAM parts, and a change of
+the standard cells shows as a change of a few milliwatts within it. The IR
+budget of section 7.6 uses the sign-off figure, so it is met with the SRAMs
+counted twice.
 
 8. Protocol models
 ==================

@@ -110,7 +110,7 @@ export SKIP_REPORT_METRICS   ?= 1
 # -----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
+export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
 # -----------------------------------------------------------------------------

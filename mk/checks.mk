@@ -35,7 +35,8 @@ CHECKS_SCRIPTS   := $(CHECKS_ROOT)/scripts/checks
 # -----------------------------------------------------------------------------
 
 OWN_CHECKS := check-slvt check-cell-count check-utilization check-reserved-odb \
-              check-reserved-gds check-upper-layers check-scan-shift check-reset-x
+              check-reserved-gds check-upper-layers check-scan-shift check-reset-x \
+              check-spare-grid
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -65,6 +66,9 @@ check-scan-shift:
 
 check-reset-x:
 	python3 $(CHECKS_SCRIPTS)/reset_x.py $(CHECKS_RTL) $(CHECKS_MODELS) --work $(CHECKS_WORK)/reset_x
+
+check-spare-grid:
+	python3 $(CHECKS_SCRIPTS)/spare_grid.py $(CHECKS_FINAL_ODB)
 
 # -----------------------------------------------------------------------------
 # All of them

@@ -14,6 +14,9 @@ VIEWS_TECH_LEF     := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 VIEWS_GRID         := $(ROOT)/flow/floorplan/grid.tcl
 VIEWS_SCRIPTS      := $(ROOT)/scripts/views
 VIEWS_CASES        := $(ROOT)/tests/cases/integration
+VIEWS_COMMITTED    := $(ROOT)/views
+VIEWS_REFERENCE    := $(VIEWS_COMMITTED)/release_1.0/lira_oct.lef
+VIEWS_ENVELOPE     := $(VIEWS_COMMITTED)/m7_envelope.txt
 INTEGRATION_WORK   ?= $(VIEWS_WORK)/integration
 INTEGRATION_ROUTER ?= route
 
@@ -26,7 +29,8 @@ VIEWS_FILES := lira_oct.gds lira_oct.lef lira_oct.v lira_oct.spef \
                lira_oct.func.sdc lira_oct.shift.sdc lira_oct.common.tcl \
                lira_oct_scan_chains.rst lira_oct_integration.rst make_platform.py
 
-.PHONY: views views-check views-check-bad integration-check integration-check-bad
+.PHONY: views views-check views-check-bad views-envelope views-envelope-bad views-compare views-compare-bad
+.PHONY: views-commit integration-check integration-check-bad
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -60,10 +64,10 @@ $(VIEWS)/lira_oct.shift.sdc $(VIEWS)/lira_oct.common.tcl $(VIEWS)/make_platform.
 # LEF abstract
 # -----------------------------------------------------------------------------
 
-$(VIEWS_LEF): $(VIEWS_ODB) $(VIEWS_SCRIPTS)/abstract_lef.py
+$(VIEWS_LEF): $(VIEWS_ODB) $(VIEWS_SCRIPTS)/abstract_lef.py $(VIEWS_ENVELOPE) $(VIEWS_GRID)
 	@mkdir -p $(@D) $(VIEWS_WORK)
-	$(OPENROAD_PYTHON) $(VIEWS_SCRIPTS)/abstract_lef.py $< $@.tmp > $(VIEWS_WORK)/abstract_lef.log 2>&1 \
-	  || { cat $(VIEWS_WORK)/abstract_lef.log; exit 1; }
+	$(OPENROAD_PYTHON) $(VIEWS_SCRIPTS)/abstract_lef.py $< $@.tmp --m7-envelope $(VIEWS_ENVELOPE) --grid $(VIEWS_GRID) \
+	  > $(VIEWS_WORK)/abstract_lef.log 2>&1 || { cat $(VIEWS_WORK)/abstract_lef.log; exit 1; }
 	grep '^abstract_lef:' $(VIEWS_WORK)/abstract_lef.log
 	mv $@.tmp $@
 
@@ -82,6 +86,52 @@ views-check-bad:
 	  --tech-lef $(VIEWS_TECH_LEF) --grid $(VIEWS_GRID) | tee $(VIEWS_WORK)/abstract_west_m5.log
 	grep -q "pin a_in on the west edge is on M5, expected M4" $(VIEWS_WORK)/abstract_west_m5.log
 	@echo "views-check-bad: both bad abstracts failed as expected"
+
+# -----------------------------------------------------------------------------
+# M7 envelope and the release 1.0 abstract
+# -----------------------------------------------------------------------------
+
+# The envelope is committed. Rerun this only if the reference abstract changes.
+views-envelope: $(VIEWS_REFERENCE)
+	python3 $(VIEWS_SCRIPTS)/m7_envelope.py $< $(VIEWS_ENVELOPE)
+
+# A wire on a reserved track of a copy of the database must stop the abstract.
+views-envelope-bad: $(VIEWS_ODB)
+	@mkdir -p $(VIEWS_WORK)
+	$(OPENROAD_PYTHON) $(VIEWS_CASES)/add_m7_wire.py $< op_in_valid 57.616 $(VIEWS_WORK)/stray_m7.odb 2>&1 \
+	  | grep '^add_m7_wire:'
+	rm -f $(VIEWS_WORK)/stray_m7.lef
+	! $(OPENROAD_PYTHON) $(VIEWS_SCRIPTS)/abstract_lef.py $(VIEWS_WORK)/stray_m7.odb $(VIEWS_WORK)/stray_m7.lef \
+	  --m7-envelope $(VIEWS_ENVELOPE) --grid $(VIEWS_GRID) > $(VIEWS_WORK)/stray_m7.log 2>&1
+	cat $(VIEWS_WORK)/stray_m7.log
+	grep -q "M7 shape of net op_in_valid at x 57.6 to 57.632.* outside the M7 envelope and blocks the reserved track at x 57.616" \
+	  $(VIEWS_WORK)/stray_m7.log
+	test ! -e $(VIEWS_WORK)/stray_m7.lef
+	@echo "views-envelope-bad: the stray M7 wire stopped the abstract as expected"
+
+# The NIC takes each release's abstract unchanged, so its outline, pins and
+# M7 obstructions must equal those of release 1.0.
+views-compare: $(VIEWS_LEF)
+	python3 $(VIEWS_SCRIPTS)/compare_abstracts.py $(VIEWS_REFERENCE) $(VIEWS_LEF)
+	python3 $(VIEWS_SCRIPTS)/compare_abstracts.py $(VIEWS_REFERENCE) $(VIEWS_COMMITTED)/lira_oct.lef
+
+# The reference must equal itself, and a copy with op_in_valid one M4 track
+# north and a truncated copy must fail.
+views-compare-bad:
+	@mkdir -p $(VIEWS_WORK)
+	python3 $(VIEWS_SCRIPTS)/compare_abstracts.py $(VIEWS_REFERENCE) $(VIEWS_REFERENCE) > $(VIEWS_WORK)/compare_self.log
+	grep -q '^PASS compare_abstracts' $(VIEWS_WORK)/compare_self.log
+	python3 $(VIEWS_CASES)/move_pin.py $(VIEWS_REFERENCE) op_in_valid 0 0.048 $(VIEWS_WORK)/moved_pin.lef
+	! python3 $(VIEWS_SCRIPTS)/compare_abstracts.py $(VIEWS_REFERENCE) $(VIEWS_WORK)/moved_pin.lef \
+	  | tee $(VIEWS_WORK)/compare_moved_pin.log
+	grep -q "^FAIL pins: 1 difference$$" $(VIEWS_WORK)/compare_moved_pin.log
+	grep -q "pin op_in_valid: port M4 0 105.12 0.24 105.144, expected M4 0 105.072 0.24 105.096" \
+	  $(VIEWS_WORK)/compare_moved_pin.log
+	head -n 3000 $(VIEWS_REFERENCE) > $(VIEWS_WORK)/truncated.lef
+	! python3 $(VIEWS_SCRIPTS)/compare_abstracts.py $(VIEWS_REFERENCE) $(VIEWS_WORK)/truncated.lef \
+	  | tee $(VIEWS_WORK)/compare_truncated.log
+	grep -q "^FAIL compare_abstracts: .*truncated.lef: ends inside" $(VIEWS_WORK)/compare_truncated.log
+	@echo "views-compare-bad: the moved pin and the truncated abstract failed as expected"
 
 # -----------------------------------------------------------------------------
 # Liberty, one corner a session
@@ -123,6 +173,14 @@ $(VIEWS)/lira_oct_integration.rst: $(VIEWS_ODB) $(VIEWS_SCRIPTS)/integration_tab
 views: $(addprefix $(VIEWS)/,$(VIEWS_FILES)) views-check
 	cd $(VIEWS) && sha256sum $(VIEWS_FILES) > SHA256SUMS
 	@echo "views: $(words $(VIEWS_FILES)) files in $(VIEWS) from $(VIEWS_RESULTS)"
+
+# The abstract and the timing models that sign-off compares with the built ones
+VIEWS_COMMIT_FILES := lira_oct.lef lira_oct_ss.lib lira_oct_tt.lib lira_oct_ff.lib
+
+views-commit: $(addprefix $(VIEWS)/,$(VIEWS_COMMIT_FILES))
+	python3 $(VIEWS_SCRIPTS)/compare_abstracts.py $(VIEWS_REFERENCE) $(VIEWS_LEF)
+	cp $^ $(VIEWS_COMMITTED)/
+	@echo "views-commit: $(VIEWS_COMMIT_FILES) copied from $(VIEWS) to $(VIEWS_COMMITTED)"
 
 # -----------------------------------------------------------------------------
 # Two copies on the NIC's grid

@@ -367,6 +367,7 @@ proc reaches_scan_en {net} {
 set scan 0
 set plain {}
 set bad_enable 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
@@ -378,6 +379,11 @@ foreach inst [$block getInsts] {
         continue
     }
     if {![regexp {^(DFF|DHL|DLL)} $master]} {
+        continue
+    }
+    # Spare flops stay outside the chains by design.
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
         continue
     }
     set dotted [string map {/ . \\ {}} [$inst getName]]
@@ -396,7 +402,7 @@ if {[llength $plain]} {
 } elseif {!$scan} {
     fail "no scan flops"
 } else {
-    pass "$scan scan flops, the rest in [llength $sync_paths] synchronizers"
+    pass "$scan scan flops, $spare_flops spare flops, the rest in [llength $sync_paths] synchronizers"
 }
 if {$bad_enable} {
     fail "$bad_enable scan flops have SE off scan_en"

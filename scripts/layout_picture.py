@@ -24,6 +24,8 @@ PIPE_COLORS = {0: 0x4477aa, 1: 0xee6677}
 COMMON_COLOR = 0x99aa55
 MACRO_FILL = 0xdddddd
 MACRO_FRAME = 0x333333
+SPARE_COLOR = 0xff8800
+SPARE_MARGIN = 1.0
 INK = 0x000000
 
 ROUTING_LAYERS = [("M1", 19, 0xc8c8c8), ("M2", 20, 0xa0a0a0), ("M3", 30, 0x9090ff),
@@ -140,6 +142,12 @@ def list_instances(database):
 # -----------------------------------------------------------------------------
 # Names
 # -----------------------------------------------------------------------------
+
+def spare_group(name):
+    """Grid point (column, row) of a spare cell named spare_g<col>_<row>_<cell>, or None."""
+    match = re.match(r"spare_g(\d+)_(\d+)_", name)
+    return (int(match.group(1)), int(match.group(2))) if match else None
+
 
 def unit_group(name):
     """Pipe index of an instance under g_pipe[N], or None for the common units."""
@@ -324,6 +332,11 @@ def draw_units(database, target, width):
 
     die, macros, cells, physical = list_instances(database)
     labels = macro_labels([name for name, _, _ in macros])
+    spares = {}
+    for name, _, box in cells:
+        if spare_group(name):
+            spares.setdefault(spare_group(name), []).append(box)
+    cells = [cell for cell in cells if not spare_group(cell[0])]
     groups = sorted({unit_group(name) for name, _, _ in cells}, key=lambda group: (group is None, group))
     for group in groups:
         if group is not None and group not in PIPE_COLORS:
@@ -339,6 +352,16 @@ def draw_units(database, target, width):
         shapes[group].insert(db.DBox(*box))
 
     body, frame = draw_macros(sheet, [box for _, _, box in macros], labels)
+
+    # Spare groups, each outlined around its cells
+    spare_cells = sheet.layer(SPARE_COLOR)
+    spare_frames = sheet.layer(SPARE_COLOR, pattern=1, width=2)
+    for boxes in spares.values():
+        for box in boxes:
+            spare_cells.insert(db.DBox(*box))
+        outline = db.DBox(min(box[0] for box in boxes), min(box[1] for box in boxes),
+                          max(box[2] for box in boxes), max(box[3] for box in boxes))
+        spare_frames.insert(outline.enlarged(SPARE_MARGIN, SPARE_MARGIN))
     die_box = db.DBox(*die)
     sheet.layer(INK, pattern=1, width=2).insert(die_box)
 
@@ -348,6 +371,9 @@ def draw_units(database, target, width):
         title = "common units" if group is None else f"pipe {group}"
         entries.append(([shapes[group]], f"{title}, {counts[group]:,} cells"))
     entries.append(([body, frame], f"SRAM macro, {len(macros)}"))
+    if spares:
+        spare_count = sum(len(boxes) for boxes in spares.values())
+        entries.append(([spare_cells, spare_frames], f"spare group, {len(spares)} ({spare_count:,} cells)"))
     row = draw_legend(sheet, entries, die_box.left, die_box.right, die_box.bottom - 5.0)
     note = f"fill, tap and decap cells ({physical:,}) and routing not drawn"
     sheet.layer(INK).insert(text(note, die_box.left, row - 4.5, 0.8 * LABEL_SIZE, align="left"))

@@ -177,3 +177,25 @@ reason = "the core port holds the read data while its acknowledge is high; the r
 # run named workload.
 [power]
 mode = "func"
+
+# -----------------------------------------------------------------------------
+# Committed views
+# -----------------------------------------------------------------------------
+
+# make views writes these from the signed-off database, and make views-commit
+# copies them into views/.
+[[rebuilt]]
+committed = "views/lira_oct.lef"
+built     = "build/views/lira_oct.lef"
+
+[[rebuilt]]
+committed = "views/lira_oct_ss.lib"
+built     = "build/views/lira_oct_ss.lib"
+
+[[rebuilt]]
+committed = "views/lira_oct_tt.lib"
+built     = "build/views/lira_oct_tt.lib"
+
+[[rebuilt]]
+committed = "views/lira_oct_ff.lib"
+built     = "build/views/lira_oct_ff.lib"

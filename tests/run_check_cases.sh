@@ -108,6 +108,24 @@ run_refusal ir_map_bad_voltage    "$PYTHON_EXE" "$ROOT/scripts/ir_map.py" "$PICT
 run_refusal ir_map_bad_def        "$PYTHON_EXE" "$ROOT/scripts/ir_map.py" "$PICTURES/small_voltage.csv" VDD "$WORK/bad.png" \
   --def "$PICTURES/bad_macro_placement.def"
 
+# Hold-buffer classes
+run_case fail hold_buffers_dangling python3 "$ROOT/scripts/hold_buffers.py" \
+  "$ROOT/tests/cases/hold_buffers/dangling_chain.def" "${LEFS[@]}"
+
+# Spare-cell groups
+SPARE_LEFS=("${LEFS[@]}" --lef "$PLATFORM/lef/asap7sc7p5t_28_SL_1x_220121a.lef")
+"$PYTHON_EXE" "$CASES/make_spare_cases.py" "$WORK" --lef "$PLATFORM/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+  --groups "$ROOT/flow/spares/insert_spares.tcl" >"$WORK/logs/make_spare_cases.log" 2>&1 \
+  || { echo "cannot generate the spare cases (log $WORK/logs/make_spare_cases.log)"; exit 1; }
+run_case pass spare_good        python3 "$CHECKS/spare_grid.py" "$WORK/spare_good.def" "${SPARE_LEFS[@]}"
+run_case fail spare_dropped     python3 "$CHECKS/spare_grid.py" "$WORK/spare_dropped.def" "${SPARE_LEFS[@]}"
+run_case fail spare_slvt        python3 "$CHECKS/spare_grid.py" "$WORK/spare_slvt.def" "${SPARE_LEFS[@]}"
+run_case fail spare_mixed       python3 "$CHECKS/spare_grid.py" "$WORK/spare_mixed.def" "${SPARE_LEFS[@]}"
+run_case fail spare_wired       python3 "$CHECKS/spare_grid.py" "$WORK/spare_wired.def" "${SPARE_LEFS[@]}"
+run_case fail spare_placed      python3 "$CHECKS/spare_grid.py" "$WORK/spare_placed.def" "${SPARE_LEFS[@]}"
+run_case fail spare_crowded     python3 "$CHECKS/spare_grid.py" "$WORK/spare_crowded.def" "${SPARE_LEFS[@]}"
+run_case fail spare_missing     python3 "$CHECKS/spare_grid.py" "$WORK/no_such_database.odb"
+
 if [ "$failures" -ne 0 ]; then
   echo "run_check_cases: $failures cases did not behave as expected"
   exit 1

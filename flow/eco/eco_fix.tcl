@@ -41,7 +41,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3
 
 set ::env(MIN_ROUTING_LAYER)     M2
 set ::env(MIN_CLK_ROUTING_LAYER) M4
-set ::env(MAX_ROUTING_LAYER)     M7
+set ::env(MAX_ROUTING_LAYER)     M6
 source $platform/fastroute.tcl
 
 report_worst_slack -max -digits 1
@@ -165,7 +165,8 @@ proc eco_swap_setup_paths {} {
                     }
                 }
                 set master [[$db_inst getMaster] getName]
-                if {$on_clock || ![regexp {_ASAP7_75t_(R|L)$} $master]} {
+                if {$on_clock || [string match spare_* [$db_inst getName]]
+                    || ![regexp {_ASAP7_75t_(R|L)$} $master]} {
                     continue
                 }
                 set faster [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL]]

@@ -3,6 +3,8 @@
 # Checks on the legalized placement
 # =============================================================================
 
+source $::env(LIRA_ROOT)/flow/spares/fix_spares.tcl
+
 source $::env(LIRA_ROOT)/flow/hooks/checks.tcl
 lira_check_constraints detail_place
 lira_check_macros      detail_place

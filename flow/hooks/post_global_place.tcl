@@ -4,6 +4,7 @@
 # =============================================================================
 
 source $::env(LIRA_ROOT)/flow/scan/stitch_chains.tcl
+source $::env(LIRA_ROOT)/flow/spares/insert_spares.tcl
 
 source $::env(LIRA_ROOT)/flow/hooks/checks.tcl
 lira_check_constraints global_place

@@ -143,6 +143,10 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
 }
 close $report
 
+# The clock-tree stage regroups the chains from this placement-time order,
+# which is kept under a name of its own so that the stage can run again.
+file copy -force [file join $::env(REPORTS_DIR) scan_chains.txt] [file join $::env(REPORTS_DIR) scan_chains_placed.txt]
+
 # -----------------------------------------------------------------------------
 # Scan port buffers
 # -----------------------------------------------------------------------------

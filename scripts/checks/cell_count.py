@@ -56,6 +56,7 @@ def main():
     unplaced = []
     physical = 0
     macros = 0
+    spares = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.isPad():
@@ -63,6 +64,9 @@ def main():
             continue
         if is_physical_only(master):
             physical += 1
+            continue
+        if inst.getName().startswith("spare_") and inst.isPlaced():
+            spares += 1
             continue
         if inst.isPlaced():
             placed += 1
@@ -77,6 +81,7 @@ def main():
     print(f"placed cells      {placed:>8}")
     for name in ["synthesized", "tie cells"] + [name for name, _ in ORIGINS]:
         print(f"  {name:<16}{origins[name]:>8}")
+    print(f"spare cells       {spares:>8}   not counted, spare_* with their tie cells")
     print(f"fill, decap, tap  {physical:>8}   not counted")
     print(f"macros            {macros:>8}   not counted")
     print(f"planned           {args.planned:>8}")

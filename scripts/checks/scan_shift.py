@@ -30,6 +30,10 @@ KIT_MODELS = [
 ]
 FLAVOURS = ["R", "L", "SL"]
 
+# Spare flops (spare_*) have no scan twin and stay outside the chains, so they
+# are known by name and left out of the shift.
+SPARE_FLOP = re.compile(r"^(DFF|SDF)")
+
 INPUTS_LOW = [
     ("op_in_valid", 1), ("op_in_data", 65), ("op_out_ready", 1), ("ack_in_valid", 1),
     ("ack_in_data", 121), ("cpl_credit", 1), ("ring_in_data", 8), ("ring_in_frame", 1),
@@ -290,12 +294,17 @@ def main():
         fail(str(error))
     by_name = {}
     used_masters = set()
+    spare_flops = []
     for path, master in leaf_paths(modules, top):
         used_masters.add(master)
         for spelling in ("/".join(path), ".".join(path)):
             by_name[normal_name(spelling)] = (path, master)
+        if SPARE_FLOP.match(master) and normal_name(path[-1]).startswith("spare_"):
+            spare_flops.append("/".join(path))
     for index, chain in chains.items():
         for flop in chain["flops"]:
+            if normal_name(flop).split("/")[-1].startswith("spare_"):
+                fail(f"chain {index}: spare flop {flop} is in a chain, but spare flops stay outside")
             found = by_name.get(normal_name(flop))
             if not found:
                 fail(f"chain {index}: flop {flop} is not in the netlist")
@@ -363,6 +372,7 @@ def main():
     # Each chain: scan_out, first flop and last flop against the pattern
     print(f"netlist  {args.netlist}")
     print(f"chains   {args.chains}")
+    print(f"spares   {len(spare_flops)} spare flops outside the chains, not shifted")
     print(f"{'chain':<6} {'clock':<9} {'length':>7} {'polarity':>9}  result")
     broken = []
     for index in sorted(chains):

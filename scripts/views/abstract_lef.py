@@ -3,16 +3,26 @@
 # LEF abstract of the routed block, reserved M7 tracks open
 # =============================================================================
 
-# Run as: openroad -python -exit abstract_lef.py DATABASE OUTPUT.lef
+# Run as: openroad -python -exit abstract_lef.py DATABASE OUTPUT.lef [--m7-envelope FILE] [--grid FILE]
 
+import argparse
+import os
 import re
+import subprocess
 import sys
+from decimal import Decimal, InvalidOperation
 
 import odb
 
-if len(sys.argv) != 3:
-    sys.exit("abstract_lef: usage: abstract_lef.py DATABASE OUTPUT.lef")
-database, output = sys.argv[1:3]
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+parser = argparse.ArgumentParser(prog="abstract_lef.py")
+parser.add_argument("database")
+parser.add_argument("output")
+parser.add_argument("--m7-envelope", default=os.path.join(ROOT, "views", "m7_envelope.txt"))
+parser.add_argument("--grid", default=os.path.join(ROOT, "flow", "floorplan", "grid.tcl"))
+args = parser.parse_args(sys.argv[1:])
+database, output = args.database, args.output
 
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
@@ -54,6 +64,67 @@ def inside(inner, outer):
             and inner[2] <= outer[2] and inner[3] <= outer[3])
 
 
+def um_text(rect):
+    return (f"x {microns(rect[0] - x0)} to {microns(rect[2] - x0)}, "
+            f"y {microns(rect[1] - y0)} to {microns(rect[3] - y0)}")
+
+
+# -----------------------------------------------------------------------------
+# Reserved tracks and the M7 envelope
+# -----------------------------------------------------------------------------
+
+script = f"source {{{args.grid}}}\nputs \"$::lira_reserved_offset $::lira_reserved_pitch $::lira_m7_width\"\n"
+try:
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=30)
+except (OSError, subprocess.TimeoutExpired) as error:
+    sys.exit(f"abstract_lef: cannot read {args.grid} with tclsh: {error}")
+if result.returncode != 0:
+    sys.exit(f"abstract_lef: cannot read {args.grid}: {result.stderr.strip()}")
+try:
+    track_offset, track_pitch, wire_width = (round(Decimal(value) * dbu) for value in result.stdout.split())
+except (ValueError, InvalidOperation):
+    sys.exit(f"abstract_lef: no track figures from {args.grid}: {result.stderr.strip() or result.stdout.strip()}")
+
+# A shape closer than one spacing to a reserved wire blocks its track.
+reach = wire_width // 2 + top.getSpacing()
+
+
+def reserved_track(rect):
+    left, right = rect[0] - x0, rect[2] - x0
+    centre = track_offset + ((left - reach - track_offset) // track_pitch + 1) * track_pitch
+    return centre if centre - reach < right else None
+
+
+# The M7 obstructions are the fixed envelope of release 1.0 rather than the
+# block's own wires, so that the NIC sees the same M7 on every release.
+envelope = []
+try:
+    with open(args.m7_envelope) as handle:
+        envelope_lines = handle.read().splitlines()
+except OSError as error:
+    sys.exit(f"abstract_lef: cannot read the M7 envelope: {error}")
+for count, raw in enumerate(envelope_lines, 1):
+    words = raw.split("#", 1)[0].split()
+    if not words:
+        continue
+    try:
+        if words[0] != "RECT" or len(words) != 5:
+            raise InvalidOperation
+        ax, ay, bx, by = (round(Decimal(value) * dbu) for value in words[1:])
+    except InvalidOperation:
+        sys.exit(f"abstract_lef: {args.m7_envelope} line {count}: unparsed {raw.strip()!r}")
+    rect = (ax + x0, ay + y0, bx + x0, by + y0)
+    if not (ax < bx and ay < by) or not inside(rect, (x0, y0, x1, y1)):
+        sys.exit(f"abstract_lef: {args.m7_envelope} line {count}: rectangle empty or outside the die")
+    centre = reserved_track(rect)
+    if centre is not None:
+        sys.exit(f"abstract_lef: {args.m7_envelope} line {count}: {um_text(rect)} blocks the reserved track "
+                 f"at x {microns(centre)}")
+    envelope.append(rect)
+if not envelope:
+    sys.exit(f"abstract_lef: no rectangle in {args.m7_envelope}")
+
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
@@ -92,26 +163,29 @@ if not supply_boxes:
 # -----------------------------------------------------------------------------
 
 m7_shapes = []
+owners = {}
 
 
-def add_top(layer, rect):
+def add_top(layer, rect, owner):
     if layer is not None and layer.getName() == top.getName():
         m7_shapes.append(rect)
+        owners.setdefault(rect, owner)
 
 
-def add_via(via, origin):
+def add_via(via, origin, owner):
     dx, dy = origin
     for part in via.getBoxes():
-        add_top(part.getTechLayer(), (part.xMin() + dx, part.yMin() + dy, part.xMax() + dx, part.yMax() + dy))
+        add_top(part.getTechLayer(), (part.xMin() + dx, part.yMin() + dy, part.xMax() + dx, part.yMax() + dy), owner)
 
 
 for net in block.getNets():
+    owner = f"net {net.getName()}"
     for swire in net.getSWires():
         for sbox in swire.getWires():
             if sbox.isVia():
-                add_via(sbox.getTechVia() or sbox.getBlockVia(), sbox.getViaXY())
+                add_via(sbox.getTechVia() or sbox.getBlockVia(), sbox.getViaXY(), owner)
             else:
-                add_top(sbox.getTechLayer(), box(sbox))
+                add_top(sbox.getTechLayer(), box(sbox), owner)
     wire = net.getWire()
     if wire is None:
         continue
@@ -122,9 +196,9 @@ for net in block.getNets():
     while paths.getNextPath(path):
         while paths.getNextShape(shape):
             if shape.shape.isVia():
-                add_via(shape.shape.getTechVia() or shape.shape.getVia(), shape.shape.getViaXY())
+                add_via(shape.shape.getTechVia() or shape.shape.getVia(), shape.shape.getViaXY(), owner)
             else:
-                add_top(shape.shape.getTechLayer(), box(shape.shape))
+                add_top(shape.shape.getTechLayer(), box(shape.shape), owner)
 
 # Master point to the placed bounding box, by orientation
 ORIENT = {
@@ -154,24 +228,28 @@ for inst in block.getInsts():
         placed = inst.getBBox()
         for ax, ay, bx, by in masters[master.getName()]:
             (px, py), (qx, qy) = turn(ax, ay, w, h), turn(bx, by, w, h)
-            m7_shapes.append((min(px, qx) + placed.xMin(), min(py, qy) + placed.yMin(),
-                              max(px, qx) + placed.xMin(), max(py, qy) + placed.yMin()))
+            rect = (min(px, qx) + placed.xMin(), min(py, qy) + placed.yMin(),
+                    max(px, qx) + placed.xMin(), max(py, qy) + placed.yMin())
+            m7_shapes.append(rect)
+            owners.setdefault(rect, f"instance {inst.getName()}")
 
-# Supply shapes under a pin are the pin itself. The rest are merged where a
-# wire and its via ends share one column.
-columns = {}
-for rect in {clip(rect) for rect in m7_shapes if not any(inside(rect, pin) for pin in supply_boxes)}:
-    columns.setdefault((rect[0], rect[2]), []).append((rect[1], rect[3]))
-m7_obstructions = []
-for (left, right), spans in sorted(columns.items()):
-    spans.sort()
-    low, high = spans[0]
-    for start, end in spans[1:]:
-        if start > high:
-            m7_obstructions.append((left, low, right, high))
-            low = start
-        high = max(high, end)
-    m7_obstructions.append((left, low, right, high))
+# Supply shapes under a pin are the pin itself. Every other M7 shape must lie
+# inside one rectangle of the envelope.
+outside = []
+for rect in sorted({rect for rect in m7_shapes if not any(inside(rect, pin) for pin in supply_boxes)}):
+    if any(inside(clip(rect), cover) for cover in envelope):
+        continue
+    centre = reserved_track(clip(rect))
+    outside.append(f"M7 shape of {owners[rect]} at {um_text(rect)} lies outside the M7 envelope"
+                   + (f" and blocks the reserved track at x {microns(centre)}" if centre is not None else ""))
+if outside:
+    for problem in outside[:20]:
+        print(f"  {problem}")
+    if len(outside) > 20:
+        print(f"  ... {len(outside) - 20} more")
+    sys.exit(f"abstract_lef: block M7 shapes outside {args.m7_envelope}: {len(outside)}")
+
+m7_obstructions = sorted(set(envelope), key=lambda rect: (rect[0], rect[2], rect[1], rect[3]))
 
 # -----------------------------------------------------------------------------
 # Cover on M1 to M6
@@ -218,9 +296,9 @@ for layer in routing[:-1]:
 
 lines = [
     "# Generated by scripts/views/abstract_lef.py from",
-    f"# {database}",
-    "# Supply pins are the M7 feed landings. M7 carries obstructions only over",
-    "# the block's own M7 shapes, so the reserved M7 tracks stay open.",
+    f"# {re.sub(r'^.*?/(?=build/)', '', str(database))}",
+    "# Supply pins are the M7 feed landings. The M7 obstructions are the fixed",
+    f"# envelope of release 1.0 ({os.path.basename(args.m7_envelope)}), off the reserved M7 tracks.",
     "# No SYMMETRY is given: the block is placed in R0 only.",
     "VERSION 5.8 ;",
     'BUSBITCHARS "[]" ;',
@@ -259,4 +337,4 @@ with open(output, "w") as handle:
 signal = sum(1 for bterm, kind, ports in pins if kind not in ("POWER", "GROUND"))
 landings = {kind: sum(len(ports) for bterm, k, ports in pins if k == kind) for kind in ("POWER", "GROUND")}
 print(f"abstract_lef: {signal} signal pins, {landings['POWER']} VDD and {landings['GROUND']} VSS landings, "
-      f"{len(m7_obstructions)} M7 obstructions, wrote {output}")
+      f"{len(m7_obstructions)} M7 obstructions from the envelope, wrote {output}")
