@@ -27,10 +27,17 @@ ORFS_LOGS    := $(BUILD_DIR)/orfs/logs/asap7/lira_oct/base
 # to it. DFFHQx4 and DFFLQx4 have Q and no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
+# The final report extracts with the kit's own rule file, as sign-off does.
+# The seven-level copy of the platform gave 6.4% more net capacitance and
+# setup 8 to 31 ps worse than sign-off (Correlation 1.0, section 3.1). The
+# platform sets RCX_RULES with '=', so this too goes on the command line.
+RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(ROOT)/flow/config.mk \
          WORK_HOME=$(BUILD_DIR)/orfs \
-         DONT_USE_CELLS='$(DONT_USE)'
+         DONT_USE_CELLS='$(DONT_USE)' \
+         RCX_RULES=$(RCX_RULES)
 
 # -----------------------------------------------------------------------------
 # Stage inputs
@@ -108,11 +115,18 @@ final: route
 ECO_DIR     := $(BUILD_DIR)/eco
 ECO_RESULTS := $(BUILD_DIR)/orfs/results/asap7/lira_oct/eco
 
-ECO_COMMAND = mkdir -p $(ECO_DIR) $(ECO_RESULTS) && \
-  LIRA_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) NUM_CORES=$(NUM_CORES) \
+# The first session also repairs hold, which adds cells and routes their
+# nets again. When that route fails, a second session makes only the swaps,
+# which move no wire, and the hold figure stays as the flow left it.
+ECO_SESSION = LIRA_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) NUM_CORES=$(NUM_CORES) \
   LIRA_ECO_IN=$(ORFS_RESULTS)/6_final.odb LIRA_ECO_SPEF=$(ORFS_RESULTS)/6_final.spef \
-  LIRA_ECO_OUT=$(ECO_DIR) LIRA_ECO_LOG=$(ECO_DIR)/eco_fix.log \
-  openroad -no_splash -exit flow/eco/eco_fix.tcl > $(ECO_DIR)/eco_fix.log && \
+  LIRA_ECO_OUT=$(ECO_DIR) LIRA_ECO_HOLD=$(1) LIRA_ECO_LOG=$(ECO_DIR)/$(2) \
+  openroad -no_splash -exit flow/eco/eco_fix.tcl > $(ECO_DIR)/$(2)
+
+ECO_COMMAND = mkdir -p $(ECO_DIR) $(ECO_RESULTS) && \
+  { $(call ECO_SESSION,1,eco_fix.log) || \
+    { echo "eco: the hold repair did not route, see $(ECO_DIR)/eco_fix.log; swaps only"; \
+      $(call ECO_SESSION,0,eco_fix_swaps.log); }; } && \
   cp $(ECO_DIR)/7_eco.odb $(ECO_RESULTS)/6_1_fill.odb && \
   cp $(ORFS_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
   cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \

@@ -59,6 +59,9 @@ RC entry that it expects is missing, when a removed name is still referenced
 in a file the flow reads, or when OpenROAD reads a routing stack other than M1
 to M7 from the derived LEF.
 
+The flow's own extraction reads the kit's rule file rather than the cut
+copy, because sign-off extracts with it (section 3.6).
+
 The copy is rebuilt only when the SHA-256 of the script and of every kit file
 differs from the one stored in ``build/platform/asap7_7m/.kit_sha256``.
 
@@ -114,26 +117,43 @@ that held ``scan_out`` low in the RTL is removed. The flow buffers its ports
 before the chains exist, so each of the 16 scan ports then gets a BUFx2 of its
 own beside its pin.
 
+The placement-time order is also kept as ``scan_chains_placed.txt``. After the
+tree is built, ``flow/scan/restitch_chains.tcl`` regroups each chain from it by
+clock leaf net. A chain keeps its flops and its two ends, the flops of one
+leaf net follow one another, and the groups keep the U order by their mean
+place in it. A link between two leaf nets sees the skew between the branches,
+across clock gates too, and needs hold buffers in shift. On run 05's tree the
+leaf changes along the chains fell from 6,172 to 971 for 1.4% more scan wire.
+Repair buffers left without a load are removed.
+
 3.4 Clock tree
 --------------
 
 ``LAYER_PARASITICS_FILE`` estimates clock wires on M5 in every stage.
 ``flow/hooks/pre_cts.tcl`` disconnects the 30 macro clock pins so that the tree
 builder does not put the SRAMs on a separate macro tree.
-``flow/hooks/post_cts.tcl`` connects each pin to the nearest ungated leaf net
-of the register tree (at most two a net), sets ``::clock_tree_built``, reads
-the flow SDC again (``LIRA_FLOW_SDC``, because ORFS clears ``SDC_FILE`` after
-synthesis), and repairs setup and hold with ``SETUP_SLACK_MARGIN`` and
-``HOLD_SLACK_MARGIN`` of 20 ps. ``SLEW_MARGIN`` and ``CAP_MARGIN`` of 20%
-apply to every repair_design. The margins cover what sign-off read beyond
-the flow in run 03: 0.6 ps of setup, 7.5 ps of hold at FF and 25 ps of slew.
-``SKIP_CTS_REPAIR_TIMING`` = 1 keeps the stock repair from running before the
-port budgets follow the tree.
+``flow/hooks/post_cts.tcl`` gives each macro a clock buffer beside its clock
+pins, driven from the net one level above the nearest ungated leaf, regroups
+the scan chains, sets ``::clock_tree_built``, reads the flow SDC again
+(``LIRA_FLOW_SDC``, because ORFS clears ``SDC_FILE`` after synthesis), and
+repairs setup with ``SETUP_SLACK_MARGIN`` of 20 ps and hold with
+``HOLD_SLACK_MARGIN`` of 10 ps. ``SLEW_MARGIN`` and ``CAP_MARGIN`` of 20%
+apply to every repair_design. The views before routing read the worst hold
+paths 19 to 22 ps better than sign-off (Correlation 1.0, section 3.3), so a
+larger hold margin buys buffers on many paths without making the worst one
+safe. Run 08 added 7,091 hold buffers at 20 ps and run 09 3,114 at 10 ps. The
+ECO closes hold on the extracted view. A macro clock driven from two levels
+above the leaf (run 10) left hold at the macro inputs unrepaired and was not
+kept. ``SKIP_CTS_REPAIR_TIMING`` = 1 keeps the stock repair from running
+before the port budgets follow the tree.
 
 3.5 Routing
 -----------
 
-Signals route on M2 to M7 and clocks on M4 to M7.
+Signals route on M2 to M6 and clocks on M4 to M6. M7 holds the power grid
+and the reserved tracks of the host buses, so the abstract's M7 obstructions
+stay those of release 1.0. Global routing of run 09 used 30.8% of the
+resources on M2 to M6 with no overflow.
 
 3.6 Final report
 ----------------
@@ -141,27 +161,44 @@ Signals route on M2 to M7 and clocks on M4 to M7.
 ``flow/hooks/post_final_report.tcl`` reads the extracted SPEF once for each
 corner, reads the flow SDC again with the built tree, and reports setup,
 hold, slew and capacitance per corner. The stock report reads the SPEF once
-and skips its timing with ``SKIP_REPORT_METRICS``. Note that the flow's
-extraction gives about 3% more net capacitance than sign-off's own, so on
-run 03's layout this report read -20.5 ps of setup where sign-off read
--0.6 ps.
+and skips its timing with ``SKIP_REPORT_METRICS``. The extraction uses the
+kit's own rule file (``RCX_RULES`` on make's command line). The seven-level
+copy of the platform gave 6.4% more net capacitance than sign-off's
+extraction and read setup 8 to 31 ps worse (Correlation 1.0, section 3.1).
 
 3.7 ECO
 -------
 
-``flow/eco/eco_fix.tcl`` works on the routed database with its SPEF. It
-buffers any scan port that meets a flop directly, reads the sign-off
-constraints of func and repairs only what they find violated (slew and
-capacitance with 10% margin, setup with 5 ps, hold with 5 ps). New and
-resized cells are legalized with every other cell locked, the changed nets
-lose their wires, and an incremental detailed route follows. When the router
-stops at a pin without an access point (DRT-1231), every net that the attempt
-names is rerouted, and after three attempts every signal wire is destroyed and
-routed again from the global routes. An ECO that changes nothing keeps the
-routed wires. Its database goes through the flow's final report and GDS merge
-as the variant ``eco``, which sign-off and the own checks read. Shift is not
-judged in the ECO, because a second ``read_sdc`` in one session adds to the
-first; the flow repairs shift through its own constraints.
+``flow/eco/eco_fix.tcl`` works on the routed database with the SPEF of the
+final report, which is extracted with the kit's own rule file as sign-off's
+extraction is. It reads the SPEF before the sign-off constraints of func, so
+that the port budgets take their reference pins from routed latencies. Its
+worst figures then agree with sign-off's within 1.2 ps (Correlation 1.0,
+section 2). It buffers any scan port that meets a flop directly, and then
+works in the order below.
+
+1. Drivers of nets over the slew limit, and the cells of every path with less
+   than 20 ps of setup, move to the SLVT flavour of their own cell. A cell with
+   less than 10 ps of hold at its output, a clock-tree cell and a spare cell
+   keep their flavour. A flavour swap keeps the footprint and every pin, so no
+   wire moves.
+2. What the swaps leave over the limits goes to ``repair_design`` (10% margin)
+   and ``repair_timing -setup`` (5 ps).
+3. Hold below 6 ps goes to ``repair_timing -hold`` with a margin of 6 ps and
+   no setup given up.
+
+New and resized cells are legalized with every other cell locked, the changed
+nets and the nets of the cells beside them lose their wires, and an
+incremental detailed route follows. Clock nets keep their wires. When the
+router stops at a pin without an access point (DRT-1231), every net that the
+attempt names is rerouted, five times at most. The session fails when the
+route does not finish or leaves a violation. ``make eco`` then runs a second
+session that makes only the flavour swaps, so the routed wires are kept and
+the hold figure stays as the flow left it. An ECO that changes no cell keeps
+the routed wires. Its database goes through the flow's final report and GDS
+merge as the variant ``eco``, which sign-off and the own checks read. Shift is
+not judged separately, because its hold paths are those of func, and a second
+``read_sdc`` in one session adds to the first.
 
 4. Constraints
 ==============
@@ -385,10 +422,12 @@ The full flow with the spares, and sign-off on it, have not been run.
 7.5 Rules of a metal-only change
 --------------------------------
 
-A metal-only change may alter M1 to M7 and the vias V1 to V6. The base layers
+A metal-only change may alter M1 to M6 and the vias V1 to V5. The base layers
 and V0 must stay as released, so every cell keeps its master and its place.
-Signals route on M2 to M7, and the M1 shapes inside the cells stay as they
-are.
+Signals route on M2 to M6, and the M1 shapes inside the cells stay as they
+are. M7 and V6 carry the power grid and the host buses' reserved tracks, and
+the abstract's M7 obstructions are release 1.0's, so a change adds no M7
+wire.
 
 A netlist change is mapped to spare cells as follows.
 

@@ -97,10 +97,14 @@ export PRE_CTS_TCL            = $(LIRA_ROOT)/flow/hooks/pre_cts.tcl
 export POST_CTS_TCL           = $(LIRA_ROOT)/flow/hooks/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Margins in ps and percent over the flow's own view. Run 03 read 0.6 ps
-# less setup, 7.5 ps less hold at FF and 25 ps more slew at sign-off.
+# Margins in ps and percent over the flow's own view. The hold margin buys
+# buffers and not sign-off slack: the views before routing read the worst
+# hold paths up to 22 ps better than sign-off (Correlation 1.0), so 20 ps
+# gave +1.0 ps at FF in run 07. At 10 ps the CTS repair of run 09 added
+# 3,114 hold buffers against 7,091 at 20 ps (run 08), and the ECO closes hold
+# on the extracted view, which agrees with sign-off.
 export SETUP_SLACK_MARGIN     = 20
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
 export SKIP_REPORT_METRICS   ?= 1
@@ -109,6 +113,8 @@ export SKIP_REPORT_METRICS   ?= 1
 # Routing
 # -----------------------------------------------------------------------------
 
+# Signals stay off M7, which holds the power grid and the host buses'
+# reserved tracks, so the abstract keeps release 1.0's M7 obstructions.
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4

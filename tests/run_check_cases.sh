@@ -112,6 +112,12 @@ run_refusal ir_map_bad_def        "$PYTHON_EXE" "$ROOT/scripts/ir_map.py" "$PICT
 run_case fail hold_buffers_dangling python3 "$ROOT/scripts/hold_buffers.py" \
   "$ROOT/tests/cases/hold_buffers/dangling_chain.def" "${LEFS[@]}"
 
+# Correlation tables
+run_case fail correlation_unfinished python3 "$ROOT/scripts/correlation/worst_paths.py" \
+  "$ROOT/tests/cases/correlation/unfinished" "$WORK/correlation_paths.tsv"
+run_case fail correlation_truncated python3 "$ROOT/scripts/correlation/path_table.py" \
+  "$WORK/correlation_paths.tsv" "$ROOT/tests/cases/correlation/truncated" "$ROOT/tests/cases/correlation/truncated"
+
 # Spare-cell groups
 SPARE_LEFS=("${LEFS[@]}" --lef "$PLATFORM/lef/asap7sc7p5t_28_SL_1x_220121a.lef")
 "$PYTHON_EXE" "$CASES/make_spare_cases.py" "$WORK" --lef "$PLATFORM/lef/asap7sc7p5t_28_R_1x_220121a.lef" \

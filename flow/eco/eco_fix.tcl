@@ -28,12 +28,15 @@ foreach corner {slow fast} flavour {SS FF} {
     }
 }
 source $root/flow/hooks/set_rc.tcl
-
-set ::clock_tree_built 1
-read_sdc $root/constraints/lira_oct.func.sdc
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(LIRA_ECO_SPEF)
 }
+
+# The port budgets take their reference pins from the routed latencies, so
+# the SPEF is read first. Read the other way round, run 05's session chose a
+# pin 21 ps early and read -24.4 ps of hold where sign-off read +1.0 ps.
+set ::clock_tree_built 1
+read_sdc $root/constraints/lira_oct.func.sdc
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # Hold buffers are released as in the clock-tree stage.
@@ -89,14 +92,15 @@ puts "eco: $port_buffers scan port buffers"
 # Repair on extracted parasitics
 # -----------------------------------------------------------------------------
 
-# The ECO judges the block by the sign-off constraints of func and repairs
-# only what they find violated, so that a block that the flow closed keeps its
-# wires. Hold is not repaired here: with both corners in one session the fast
-# corner takes slow latencies, and on run 05 this session read -24.4 ps of
-# hold where sign-off, one corner at a time, read none. Shift is not judged
-# either, because a second read_sdc in one session adds to the first. The
-# flow repairs hold, reset pins and shift paths included, with 20 ps of
-# margin before routing.
+# The ECO judges the block by the sign-off constraints of func, on the flow's
+# SPEF, which is extracted with the kit's rules as sign-off's is. Its figures
+# then agree with sign-off's within 1.2 ps (Correlation 1.0, section 2).
+# Shift is not judged separately: its hold paths are the func ones, and a
+# second read_sdc in one session adds to the first.
+set setup_target 20.0
+set hold_target  6.0
+set hold_repair  [expr {[info exists ::env(LIRA_ECO_HOLD)] && $::env(LIRA_ECO_HOLD)}]
+
 proc eco_figures {mode} {
     set figures [dict create \
         setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
@@ -139,21 +143,23 @@ proc eco_swap_slew_drivers {block out} {
     puts "eco: $swapped slew drivers moved to SLVT"
 }
 
-# Cells of the failing setup paths move to the SLVT flavour of their own
-# cell, round by round, until setup is met or nothing is left to swap.
-proc eco_swap_setup_paths {} {
+# Cells of the paths under the target move to the SLVT flavour of their own
+# cell, round by round, until the target is met or nothing is left to swap.
+proc eco_swap_setup_paths {target} {
     set total 0
+    set kept [dict create]
     for {set round 0} {$round < 20} {incr round} {
-        set swapped [dict create]
+        set candidates [dict create]
         foreach path_end [find_timing_paths -path_delay max -group_path_count 500 \
-                              -endpoint_path_count 1 -slack_max 0] {
+                              -endpoint_path_count 1 -slack_max $target] {
             foreach pin [[$path_end path] pins] {
                 set inst [$pin instance]
                 if {$inst eq "NULL" || $inst eq ""} {
                     continue
                 }
                 set db_inst [sta::sta_to_db_inst $inst]
-                if {$db_inst eq "NULL" || [dict exists $swapped [$db_inst getName]]} {
+                if {$db_inst eq "NULL" || [dict exists $candidates [$db_inst getName]]
+                    || [dict exists $kept [$db_inst getName]]} {
                     continue
                 }
                 # The clock tree keeps its cells, so skew and hold stay as built.
@@ -167,21 +173,41 @@ proc eco_swap_setup_paths {} {
                 set master [[$db_inst getMaster] getName]
                 if {$on_clock || [string match spare_* [$db_inst getName]]
                     || ![regexp {_ASAP7_75t_(R|L)$} $master]} {
+                    dict set kept [$db_inst getName] 1
                     continue
                 }
-                set faster [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL]]
-                if {$faster ne "NULL"} {
-                    $db_inst swapMaster $faster
-                    dict set swapped [$db_inst getName] 1
-                }
+                dict set candidates [$db_inst getName] [list $db_inst $inst]
             }
         }
-        incr total [dict size $swapped]
-        if {[dict size $swapped] == 0} {
+
+        # A faster flavour also takes hold slack, so a cell with less than
+        # 10 ps of hold at its output keeps its own. Every cell of a round is
+        # judged before the first swap.
+        set swaps {}
+        dict for {name candidate} $candidates {
+            lassign $candidate db_inst inst
+            set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+            if {$output ne "" && [get_property $output slack_min] < 10.0} {
+                dict set kept $name 1
+                continue
+            }
+            set faster [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} [[$db_inst getMaster] getName] _ASAP7_75t_SL]]
+            if {$faster eq "NULL"} {
+                dict set kept $name 1
+                continue
+            }
+            lappend swaps [list $db_inst $faster]
+        }
+        foreach swap $swaps {
+            lassign $swap db_inst faster
+            $db_inst swapMaster $faster
+        }
+        incr total [llength $swaps]
+        if {![llength $swaps]} {
             break
         }
     }
-    puts "eco: $total cells on setup paths moved to SLVT"
+    puts "eco: $total cells on setup paths moved to SLVT, [dict size $kept] kept by clock, spare, flavour or hold"
 }
 
 set func [eco_figures func]
@@ -191,8 +217,8 @@ set func [eco_figures func]
 if {[dict get $func slew] > 0} {
     eco_swap_slew_drivers $block $out
 }
-if {[dict get $func setup] < 0} {
-    eco_swap_setup_paths
+if {[dict get $func setup] < $setup_target} {
+    eco_swap_setup_paths $setup_target
 }
 set func [eco_figures func]
 
@@ -201,6 +227,13 @@ if {[dict get $func slew] + [dict get $func cap] > 0} {
 }
 if {[dict get $func setup] < 0} {
     repair_timing -setup -setup_margin 5
+}
+
+# Hold buffers go in last, on the extracted view. Without them the routed
+# wires stay as they are, which is the fallback when their route fails.
+set func [eco_figures func]
+if {$hold_repair && [dict get $func hold] < $hold_target} {
+    repair_timing -hold -hold_margin $hold_target -setup_margin 0
 }
 
 eco_figures func
@@ -343,37 +376,35 @@ if {[dict size $changed] == 0} {
 
     # The router can find a pin of an untouched net without an access point once
     # its neighbours have moved (DRT-1231). Every net named in an attempt loses
-    # its wires too, and the route is tried again. After five attempts every
-    # signal wire goes and the router works from the global routes alone,
-    # which on run 03's database left 2,557 violations after 75 minutes.
-    set route_args [list -verbose 1 -output_drc $out/eco_route_drc.rpt]
+    # its wires too, and the route is tried again, five times at most. A full
+    # reroute is no way out: on run 03's database it left 2,557 violations
+    # after 75 minutes.
+    set drc_report $out/eco_route_drc.rpt
+    file delete -force $drc_report
+    set route_args [list -verbose 1 -output_drc $drc_report]
     set attempts 0
     set offset [eco_log_size]
     while {[catch {detailed_route {*}$route_args} message]} {
         incr attempts
         flush stdout
         set nets [eco_failed_nets $block $offset]
-        if {[dict size $nets] == 0 || $attempts > 6} {
-            error "eco: detailed_route failed: $message"
+        if {[dict size $nets] == 0 || $attempts >= 5} {
+            error "eco: detailed_route failed after $attempts attempts: $message"
         }
-        if {$attempts < 6} {
-            dict for {name net} $nets {
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
+        dict for {name net} $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
             }
-            puts "eco: attempt $attempts, [dict size $nets] nets without pin access rerouted: [dict keys $nets]"
-        } else {
-            set count 0
-            foreach net [$block getNets] {
-                if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr count
-                }
-            }
-            puts "eco: attempt $attempts, every signal wire destroyed ($count nets), full detailed route"
         }
+        puts "eco: attempt $attempts, [dict size $nets] nets without pin access rerouted: [dict keys $nets]"
         set offset [eco_log_size]
+    }
+
+    set report [open $drc_report]
+    set violations [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    if {$violations} {
+        error "eco: detailed route left $violations violations ($drc_report)"
     }
     puts "eco: detailed route done after [expr {$attempts + 1}] attempts"
 }
