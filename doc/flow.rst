@@ -184,14 +184,17 @@ works in the order below.
    wire moves.
 2. What the swaps leave over the limits goes to ``repair_design`` (10% margin)
    and ``repair_timing -setup`` (5 ps).
-3. Hold below 6 ps goes to ``repair_timing -hold`` with a margin of 6 ps and
-   no setup given up.
+3. The cells of every path with less than 6 ps of hold, the launching flop
+   included, move to the RVT flavour of their own cell where their output
+   keeps at least 40 ps of setup. This moves no wire either.
+4. Hold still below 6 ps goes to ``repair_timing -hold`` with a margin of
+   6 ps and no setup given up.
 
 New and resized cells are legalized with every other cell locked, the changed
 nets and the nets of the cells beside them lose their wires, and an
 incremental detailed route follows. Clock nets keep their wires. When the
 router stops at a pin without an access point (DRT-1231), every net that the
-attempt names is rerouted, five times at most. The session fails when the
+attempt names is rerouted, three times at most. The session fails when the
 route does not finish or leaves a violation. ``make eco`` then runs a second
 session that makes only the flavour swaps, so the routed wires are kept and
 the hold figure stays as the flow left it. An ECO that changes no cell keeps

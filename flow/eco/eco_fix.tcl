@@ -210,6 +210,70 @@ proc eco_swap_setup_paths {target} {
     puts "eco: $total cells on setup paths moved to SLVT, [dict size $kept] kept by clock, spare, flavour or hold"
 }
 
+# Cells of the paths under the hold target move to the RVT flavour of their
+# own cell, the launching flop included, where their output keeps at least
+# 20 ps of setup beyond the target. This moves no wire either.
+proc eco_swap_hold_paths {target setup_target} {
+    set total 0
+    set kept [dict create]
+    for {set round 0} {$round < 10} {incr round} {
+        set candidates [dict create]
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
+                              -endpoint_path_count 1 -slack_max $target] {
+            foreach pin [[$path_end path] pins] {
+                set inst [$pin instance]
+                if {$inst eq "NULL" || $inst eq ""} {
+                    continue
+                }
+                set db_inst [sta::sta_to_db_inst $inst]
+                if {$db_inst eq "NULL" || [dict exists $candidates [$db_inst getName]]
+                    || [dict exists $kept [$db_inst getName]]} {
+                    continue
+                }
+                set on_clock 0
+                foreach iterm [$db_inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+                        && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                        set on_clock 1
+                    }
+                }
+                set master [[$db_inst getMaster] getName]
+                if {$on_clock || [string match spare_* [$db_inst getName]]
+                    || ![regexp {_ASAP7_75t_(L|SL)$} $master]} {
+                    dict set kept [$db_inst getName] 1
+                    continue
+                }
+                dict set candidates [$db_inst getName] [list $db_inst $inst]
+            }
+        }
+
+        set swaps {}
+        dict for {name candidate} $candidates {
+            lassign $candidate db_inst inst
+            set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+            if {$output eq "" || [get_property $output slack_max] < $setup_target + 20.0} {
+                dict set kept $name 1
+                continue
+            }
+            set slower [[ord::get_db] findMaster [regsub {_ASAP7_75t_(L|SL)$} [[$db_inst getMaster] getName] _ASAP7_75t_R]]
+            if {$slower eq "NULL"} {
+                dict set kept $name 1
+                continue
+            }
+            lappend swaps [list $db_inst $slower]
+        }
+        foreach swap $swaps {
+            lassign $swap db_inst slower
+            $db_inst swapMaster $slower
+        }
+        incr total [llength $swaps]
+        if {![llength $swaps]} {
+            break
+        }
+    }
+    puts "eco: $total cells on hold paths moved to RVT, [dict size $kept] kept"
+}
+
 set func [eco_figures func]
 
 # Flavour swaps come first, because they move no wire. Only what they leave
@@ -229,9 +293,14 @@ if {[dict get $func setup] < 0} {
     repair_timing -setup -setup_margin 5
 }
 
-# Hold buffers go in last, on the extracted view. Without them the routed
-# wires stay as they are, which is the fallback when their route fails.
+# Hold is first closed by flavour swaps. Hold buffers go in last, on the
+# extracted view, and their nets are routed again. Without them the routed
+# wires stay as they are, which is the fallback when that route fails.
 set func [eco_figures func]
+if {[dict get $func hold] < $hold_target} {
+    eco_swap_hold_paths $hold_target $setup_target
+    set func [eco_figures func]
+}
 if {$hold_repair && [dict get $func hold] < $hold_target} {
     repair_timing -hold -hold_margin $hold_target -setup_margin 0
 }
@@ -311,23 +380,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $moved_boxes] rows with new or moved cells, $neighbours cells beside them"
 
-# Runs 05 and 06 stopped most often on scan-enable pins of untouched flops,
-# whose nets span the block and are ripped up wherever the router works. The
-# nets that drive scan-enable pins are therefore routed again as a whole.
-set scan_enable_nets 0
-foreach net [expr {[dict size $changed] ? [$block getNets] : {}}] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SE"} {
-            dict set changed [$net getName] $net
-            incr scan_enable_nets
-            break
-        }
-    }
-}
-puts "eco: $scan_enable_nets scan-enable nets routed again"
 
 # Router log
 proc eco_log_size {} {
@@ -376,7 +428,7 @@ if {[dict size $changed] == 0} {
 
     # The router can find a pin of an untouched net without an access point once
     # its neighbours have moved (DRT-1231). Every net named in an attempt loses
-    # its wires too, and the route is tried again, five times at most. A full
+    # its wires too, and the route is tried again, three times at most. A full
     # reroute is no way out: on run 03's database it left 2,557 violations
     # after 75 minutes.
     set drc_report $out/eco_route_drc.rpt
@@ -388,7 +440,7 @@ if {[dict size $changed] == 0} {
         incr attempts
         flush stdout
         set nets [eco_failed_nets $block $offset]
-        if {[dict size $nets] == 0 || $attempts >= 5} {
+        if {[dict size $nets] == 0 || $attempts >= 3} {
             error "eco: detailed_route failed after $attempts attempts: $message"
         }
         dict for {name net} $nets {
