@@ -184,11 +184,11 @@ works in the order below.
    wire moves.
 2. What the swaps leave over the limits goes to ``repair_design`` (10% margin)
    and ``repair_timing -setup`` (5 ps).
-3. The cells of every path with less than 6 ps of hold, the launching flop
+3. The cells of every path with less than 8 ps of hold, the launching flop
    included, move to the RVT flavour of their own cell where their output
    keeps at least 40 ps of setup. This moves no wire either.
-4. Hold still below 6 ps goes to ``repair_timing -hold`` with a margin of
-   6 ps and no setup given up.
+4. Hold still below 8 ps goes to ``repair_timing -hold`` with a margin of
+   8 ps and no setup given up.
 
 New and resized cells are legalized with every other cell locked, the changed
 nets and the nets of the cells beside them lose their wires, and an

@@ -94,11 +94,12 @@ puts "eco: $port_buffers scan port buffers"
 
 # The ECO judges the block by the sign-off constraints of func, on the flow's
 # SPEF, which is extracted with the kit's rules as sign-off's is. Its figures
-# then agree with sign-off's within 1.2 ps (Correlation 1.0, section 2).
+# then agree with sign-off's within 1.2 ps (Correlation 1.0, section 2),
+# which the hold target leaves room for above the release's 5 ps at FF.
 # Shift is not judged separately: its hold paths are the func ones, and a
 # second read_sdc in one session adds to the first.
 set setup_target 20.0
-set hold_target  6.0
+set hold_target  8.0
 set hold_repair  [expr {[info exists ::env(LIRA_ECO_HOLD)] && $::env(LIRA_ECO_HOLD)}]
 
 proc eco_figures {mode} {
