@@ -267,8 +267,9 @@ scan targets: utilization of 45 to 62% of the core with macros, macro
 keep-outs of 1.08 x 0.54 um and orientations without rotation, pin edges and
 layers, no M7 shape within a wire width and spacing of a reserved track
 (x = 0.016 + 0.192 j um from the die origin), routing layers M1 to M7 in the
-database and in ``flow/config.mk``, every flop outside a synchronizer a scan
-flop on ``scan_en``, and eight stitched chains once stitching has run. It
+database and signal routing on M2 to M6 in ``flow/config.mk``, every flop
+outside a synchronizer and the spare groups a scan flop on ``scan_en``, and
+eight stitched chains once stitching has run. It
 prints ``CHECK_FLOORPLAN PASS`` or ``CHECK_FLOORPLAN FAIL`` and exits non-zero
 on a miss. It runs on the legalized placement, because globally placed cells
 still sit in the macro keep-outs. ``tests/cases/check_floorplan_moved_pin.tcl``

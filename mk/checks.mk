@@ -83,3 +83,21 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks PASS: $(words $(OWN_CHECKS)) scripts"
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+# Hold-buffer classes of the final database, timed at FF on its SPEF
+CHECKS_PLATFORM := $(CHECKS_ROOT)/build/platform/asap7_7m
+CHECKS_FF_LIBS  = $(foreach lib,$(sort $(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_FF_nldm_*.lib*)),\
+                    $(if $(findstring 250407,$(lib)),,$(lib))) \
+                  $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46,\
+                    $(CHECKS_PLATFORM)/lib/NLDM/$(macro).lib)
+
+.PHONY: report-hold-buffers
+report-hold-buffers:
+	@mkdir -p $(CHECKS_WORK)
+	python3 $(CHECKS_ROOT)/scripts/hold_buffers.py $(CHECKS_FINAL_ODB) --format rst --threads 2 \
+	  $(foreach lib,$(CHECKS_FF_LIBS),--liberty $(lib)) --spef $(CHECKS_FINAL_ODB:.odb=.spef) \
+	  --sdc $(CHECKS_ROOT)/constraints/lira_oct.func.sdc | tee $(CHECKS_WORK)/hold_buffers.rst

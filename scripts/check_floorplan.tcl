@@ -80,7 +80,8 @@ if {$found_routing ne $routing_layers} {
 set handle [open [file join $root flow config.mk]]
 set config [read $handle]
 close $handle
-foreach {name value} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+# Signals stay off M7, whose obstructions in the abstract are release 1.0's.
+foreach {name value} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M6} {
     if {![regexp -line "^export\\s+$name\\s+\\??=\\s*(\\S+)" $config -> setting] || $setting ne $value} {
         fail "flow/config.mk does not set $name = $value"
     } else {
