@@ -15,8 +15,10 @@ VIEWS     := $(ROOT)/build/views
 PLATFORM  := $(ROOT)/build/platform/asap7_7m
 SIGNOFF   := signoff/lira_oct.toml
 
-# Every run uses the same thread count, so that it repeats exactly.
-NUM_CORES     ?= 8
+# Every run uses the same thread count, so that it repeats exactly. The
+# committed views were built at 10 threads, and sign-off compares them with
+# the ones that make signoff builds.
+NUM_CORES     ?= 10
 SIGNOFF_CORES ?= 12
 export NUM_CORES
 

@@ -317,3 +317,82 @@ The cases are given in the following table.
        incremental global route open, so no wire moves. New cells still
        take the incremental route with its retries.
      - runs 06 and 07
+
+4. Release 1.1
+==============
+
+Release 1.0 was read for what kept it from taking a metal-only fix and what
+its hold buffers cost. The cases are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - Release 1.0 has no spare cells, so a late functional fix needs new
+       base layers.
+     - high
+     - 40 groups of 21 RVT spare cells and two tie cells on an 8 x 5 grid,
+       inserted after global placement and fixed after legalization, with
+       the rules of a metal-only change in the Lira-OCT Implementation Flow,
+       section 7.
+     - ``make check-spare-grid`` and its failing cases, runs 11 and 12
+   * - Q2
+     - 10,749 hold buffers, 15% of the placed cells. The scan chains ran
+       across clock-gate domains and leaf branches, so 5,760 hold-buffer
+       chains ended on a scan input.
+     - medium
+     - The chains are regrouped by clock leaf net after the tree is built
+       (leaf changes 6,222 to 999). The 999 crossings that remain take hold
+       buffers from the repair. No lock-up latch is used.
+     - runs 08 and 09, ``runs/hold_buffers_1_0.rst``
+   * - Q3
+     - The flow's 20 ps hold margin gave +1.0 ps at FF at sign-off. The views
+       before routing read the worst hold paths 19 to 22 ps better than
+       sign-off, the ECO read the SDC before the SPEF (-24.4 ps), and the
+       flow's extraction rules gave 6.4% more capacitance than sign-off's.
+     - high
+     - Extraction with the kit's rules, SPEF before SDC in the ECO, hold
+       margin of 10 ps in the flow, and hold closed to 6 ps in the ECO on
+       the extracted view. The ECO swaps no cell with less than 10 ps of
+       hold to SLVT.
+     - ``runs/correlation_1_0.rst``, runs 11 and 12
+   * - Q4
+     - The SRAMs are clocked about 20 ps after the registers that launch
+       into them, which costs 2,252 hold buffers on macro inputs.
+     - low
+     - Feeding the macro clock buffers two levels above the leaf left hold
+       at the bitmap inputs unrepaired (run 10). Not changed.
+     - run 10
+   * - Q5
+     - A new abstract would carry the new M7 wires as obstructions, which
+       the NIC's top would have to take again.
+     - medium
+     - Signals route on M2 to M6, and the abstract writes release 1.0's M7
+       obstructions as a fixed envelope, stopping when a block M7 shape
+       lies outside it. The comparison with the 1.0 abstract fails on a
+       moved pin.
+     - ``make views-compare views-compare-bad views-envelope-bad``, runs 11
+       and 12
+   * - Q6
+     - Pipe 1's error counters sit at the north-east corner, above pipe 0's
+       rows. No region holds any unit, and the counters are drawn to the
+       ring node's read multiplexer and the ring pins on the north edge.
+       Their chain links cost 97 hold-buffer chains (111 buffers) in 1.0.
+     - low
+     - Not changed. The cost is small, and a fence would need room that the
+       pipes' channels do not leave.
+     - ``runs/hold_buffers_1_0.rst``, section 5
+   * - Q7
+     - The specification expected 80 to 100 mW, but sign-off reports
+       137.1 mW, because it adds the specification's 56 mW of SRAM power to
+       the kit's placeholder SRAM power of 67.2 mW.
+     - low
+     - The specification's power section gives the breakdown and the
+       corrected expectation.
+     - Lira-OCT Block Specification, section 7.7

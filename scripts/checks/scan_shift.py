@@ -30,9 +30,11 @@ KIT_MODELS = [
 ]
 FLAVOURS = ["R", "L", "SL"]
 
-# Spare flops (spare_*) have no scan twin and stay outside the chains, so they
-# are known by name and left out of the shift.
+# Spare flops have no scan twin and stay outside the chains, so they are known
+# by their top-level name (spare_g<column>_<row>_<cell>) and left out of the
+# shift. RTL registers may also be called spare_*, deeper in the hierarchy.
 SPARE_FLOP = re.compile(r"^(DFF|SDF)")
+SPARE_NAME = re.compile(r"^spare_g\d+_\d+_")
 
 INPUTS_LOW = [
     ("op_in_valid", 1), ("op_in_data", 65), ("op_out_ready", 1), ("ack_in_valid", 1),
@@ -299,11 +301,11 @@ def main():
         used_masters.add(master)
         for spelling in ("/".join(path), ".".join(path)):
             by_name[normal_name(spelling)] = (path, master)
-        if SPARE_FLOP.match(master) and normal_name(path[-1]).startswith("spare_"):
+        if SPARE_FLOP.match(master) and len(path) == 1 and SPARE_NAME.match(normal_name(path[0])):
             spare_flops.append("/".join(path))
     for index, chain in chains.items():
         for flop in chain["flops"]:
-            if normal_name(flop).split("/")[-1].startswith("spare_"):
+            if SPARE_NAME.match(normal_name(flop)):
                 fail(f"chain {index}: spare flop {flop} is in a chain, but spare flops stay outside")
             found = by_name.get(normal_name(flop))
             if not found:
