@@ -133,8 +133,12 @@ Repair buffers left without a load are removed.
 ``flow/hooks/pre_cts.tcl`` disconnects the 30 macro clock pins so that the tree
 builder does not put the SRAMs on a separate macro tree.
 ``flow/hooks/post_cts.tcl`` gives each macro a clock buffer beside its clock
-pins, driven from the net one level above the nearest ungated leaf, regroups
-the scan chains, sets ``::clock_tree_built``, reads the flow SDC again
+pins, driven from the net one level above the nearest ungated leaf, gives the
+registers that sink clustering left more than 20 um from their leaf buffer
+a BUFx4 of their own at their centroid (run 11 had two such registers 30 um
+away on M2 and M3, with 66 ps of clock slew at TT against the 60 ps that
+sign-off allows; run 12 added 42 buffers for 104 registers), regroups the
+scan chains, sets ``::clock_tree_built``, reads the flow SDC again
 (``LIRA_FLOW_SDC``, because ORFS clears ``SDC_FILE`` after synthesis), and
 repairs setup with ``SETUP_SLACK_MARGIN`` of 20 ps and hold with
 ``HOLD_SLACK_MARGIN`` of 10 ps. ``SLEW_MARGIN`` and ``CAP_MARGIN`` of 20%
@@ -177,17 +181,23 @@ worst figures then agree with sign-off's within 1.2 ps (Correlation 1.0,
 section 2). It buffers any scan port that meets a flop directly, and then
 works in the order below.
 
-1. Drivers of nets over the slew limit, and the cells of every path with less
+1. The clock cells of registers on port paths that arrive more than 45 ps
+   before or after the mean of their clock move to a slower or faster
+   flavour, from the register up to the clock gate of its branch, so that the
+   port budgets, which count from the mean, hold within the 5% of the period
+   that sign-off allows. Run 11 had the gated ``skid_clk`` branch of the
+   operation merge 65.8 ps early at SS.
+2. Drivers of nets over the slew limit, and the cells of every path with less
    than 20 ps of setup, move to the SLVT flavour of their own cell. A cell with
    less than 10 ps of hold at its output, a clock-tree cell and a spare cell
    keep their flavour. A flavour swap keeps the footprint and every pin, so no
    wire moves.
-2. What the swaps leave over the limits goes to ``repair_design`` (10% margin)
+3. What the swaps leave over the limits goes to ``repair_design`` (10% margin)
    and ``repair_timing -setup`` (5 ps).
-3. The cells of every path with less than 8 ps of hold, the launching flop
+4. The cells of every path with less than 8 ps of hold, the launching flop
    included, move to the RVT flavour of their own cell where their output
    keeps at least 40 ps of setup. This moves no wire either.
-4. Hold still below 8 ps goes to ``repair_timing -hold`` with a margin of
+5. Hold still below 8 ps goes to ``repair_timing -hold`` with a margin of
    8 ps and no setup given up.
 
 New and resized cells are legalized with every other cell locked, the changed

@@ -144,6 +144,142 @@ proc eco_swap_slew_drivers {block out} {
     puts "eco: $swapped slew drivers moved to SLVT"
 }
 
+# Registers on port paths must see their clock within 5% of the period of
+# their clock's mean arrival at every corner, since the port budgets count
+# from that mean. These are the endpoints of the timed paths from the data
+# inputs and the startpoints of those to the outputs, clock gates left out.
+# The reset inputs are left out, because their paths carry exceptions. The clock cells of
+# registers more than 45 ps early move to a slower flavour, and of registers
+# more than 45 ps late to a faster one. On run 11 this session put the mean
+# at 412.6 ps where sign-off put it at 400.6 ps, hence the margin below the
+# 62.5 ps. The swap keeps the tree's wires, and the figures below are taken
+# afterwards.
+proc eco_port_registers {block} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {![regexp {^(clk_core|clk_ring|rst_)} [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set pins {}
+    foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [get_property $path_end endpoint]
+    }
+    foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                          -endpoint_path_count 100000] {
+        lappend pins [get_property $path_end startpoint]
+    }
+    set registers [dict create]
+    foreach pin $pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || ![llength [get_pins -quiet -of_objects $cell -filter "is_clock"]]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict set registers [$inst getName] $inst
+    }
+    return $registers
+}
+
+proc eco_balance_port_registers {block limit} {
+    set registers [eco_port_registers $block]
+    set total 0
+    for {set round 0} {$round < 3} {incr round} {
+        set arrivals [dict create]
+        dict for {name inst} $registers {
+            if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins -quiet "[$inst getName]/CLK"]
+            if {$pin eq ""} {
+                error "eco: no timing pin for [$inst getName]/CLK"
+            }
+            set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+            dict lappend arrivals $clock [list $clock_pin [get_property $pin arrival_max_rise]]
+        }
+        set swaps [dict create]
+        dict for {clock entries} $arrivals {
+            set sum 0.0
+            foreach entry $entries {
+                set sum [expr {$sum + [lindex $entry 1]}]
+            }
+            set mean [expr {$sum / [llength $entries]}]
+            set early 0
+            set late 0
+            foreach entry $entries {
+                lassign $entry clock_pin arrival
+                if {abs($arrival - $mean) <= $limit} {
+                    continue
+                }
+                if {$arrival < $mean} {
+                    incr early
+                    set shift {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+                } else {
+                    incr late
+                    set shift {_ASAP7_75t_L _ASAP7_75t_SL _ASAP7_75t_R _ASAP7_75t_L}
+                }
+                # Every clock cell from the register up to the clock gate of its
+                # branch takes the swap, so the branch moves as a whole and the
+                # ungated tree, which sets the mean, keeps its cells. An
+                # ungated register has only its leaf buffer changed.
+                set chain {}
+                set gated 0
+                set net [$clock_pin getNet]
+                for {set level 0} {$level < 5} {incr level} {
+                    set driver ""
+                    foreach term [$net getITerms] {
+                        if {[$term isOutputSignal]} {
+                            set driver [$term getInst]
+                        }
+                    }
+                    if {$driver eq "" || ![regexp {^(BUF|CLKBUF|ICG)} [[$driver getMaster] getName]]} {
+                        break
+                    }
+                    lappend chain $driver
+                    if {[string match ICG* [[$driver getMaster] getName]]} {
+                        set gated 1
+                        break
+                    }
+                    set net [[$driver findITerm A] getNet]
+                }
+                if {!$gated} {
+                    set chain [lrange $chain 0 0]
+                }
+                foreach driver $chain {
+                    set master [[$driver getMaster] getName]
+                    set target [string map $shift $master]
+                    if {$target ne $master && ![dict exists $swaps [$driver getName]]} {
+                        dict set swaps [$driver getName] [list $driver $target]
+                    }
+                }
+            }
+            set sorted [lsort -real -index 1 $entries]
+            lassign [lindex $sorted 0] first_pin first_arrival
+            lassign [lindex $sorted end] last_pin last_arrival
+            puts [format "eco: %s port registers %d, mean clock %.1f ps, %d early and %d late by more than %.0f ps,\
+                      earliest %s at %.1f, latest %s at %.1f" $clock [llength $entries] $mean $early $late $limit \
+                      [[$first_pin getInst] getName] $first_arrival [[$last_pin getInst] getName] $last_arrival]
+        }
+        if {![dict size $swaps]} {
+            break
+        }
+        dict for {name swap} $swaps {
+            lassign $swap driver target
+            $driver swapMaster [[ord::get_db] findMaster $target]
+        }
+        incr total [dict size $swaps]
+    }
+    puts "eco: $total clock buffers of port registers changed flavour"
+}
+
 # Cells of the paths under the target move to the SLVT flavour of their own
 # cell, round by round, until the target is met or nothing is left to swap.
 proc eco_swap_setup_paths {target} {
@@ -275,6 +411,7 @@ proc eco_swap_hold_paths {target setup_target} {
     puts "eco: $total cells on hold paths moved to RVT, [dict size $kept] kept"
 }
 
+eco_balance_port_registers $block 45.0
 set func [eco_figures func]
 
 # Flavour swaps come first, because they move no wire. Only what they leave

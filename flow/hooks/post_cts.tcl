@@ -120,6 +120,69 @@ dict for {inst_name pins} $macro_pins {
         [$parent getName] [$buffer getName] [expr {$best_distance / double($units)}]]
     incr buffer_count
 }
+
+# -----------------------------------------------------------------------------
+# Far sinks
+# -----------------------------------------------------------------------------
+
+# Sink clustering can leave a register 30 um from its leaf buffer. Routed on
+# M2 and M3, such a branch gave 66 ps of clock slew at TT (run 11), over the
+# 60 ps that sign-off allows. Registers more than 20 um from their leaf
+# buffer get a buffer of their own at their centroid.
+set far_limit [expr {20 * $units}]
+set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set far_buffers 0
+set far_sinks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"
+            || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $dx) + abs($y - $dy) > $far_limit} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+    }
+    set buffer [odb::dbInst_create $block $far_master "clkbuf_far_$far_buffers"]
+    set far_net [odb::dbNet_create $block "clknet_far_$far_buffers"]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    foreach sink $far {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    incr far_buffers
+    incr far_sinks [llength $far]
+}
+puts "post_cts: $far_sinks registers more than 20 um from their leaf buffer, $far_buffers buffers added"
 detailed_placement
 
 # -----------------------------------------------------------------------------
