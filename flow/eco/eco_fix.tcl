@@ -17,8 +17,11 @@ set_thread_count $::env(NUM_CORES)
 # -----------------------------------------------------------------------------
 
 read_db $::env(LIRA_ECO_IN)
-define_corners slow fast
-foreach corner {slow fast} flavour {SS FF} {
+# The fast corner comes first. Defined second, it loses the FF arcs that the
+# SS Liberty lacks (STA-1111 on XOR2, XNOR2 and HAxp5), which read hold up to
+# 2.9 ps better than sign-off on run 11 (Correlation 1.1).
+define_corners fast slow
+foreach corner {fast slow} flavour {FF SS} {
     foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${flavour}_nldm_*.lib*] {
         if {[string match *250407* $lib]} { continue }
         read_liberty -corner $corner $lib
@@ -28,7 +31,7 @@ foreach corner {slow fast} flavour {SS FF} {
     }
 }
 source $root/flow/hooks/set_rc.tcl
-foreach corner {slow fast} {
+foreach corner {fast slow} {
     read_spef -corner $corner $::env(LIRA_ECO_SPEF)
 }
 
