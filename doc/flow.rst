@@ -178,7 +178,9 @@ final report, which is extracted with the kit's own rule file as sign-off's
 extraction is. It reads the SPEF before the sign-off constraints of func, so
 that the port budgets take their reference pins from routed latencies. Its
 worst figures then agree with sign-off's within 1.2 ps (Correlation 1.0,
-section 2). It buffers any scan port that meets a flop directly, and then
+section 2). The session defines the fast corner first, because a fast
+corner defined second loses the FF arcs that the SS Liberty lacks, which
+read hold up to 2.9 ps better than sign-off on run 11 (Correlation 1.1). It buffers any scan port that meets a flop directly, and then
 works in the order below.
 
 1. The clock cells of registers on port paths that arrive more than 45 ps
