@@ -137,8 +137,7 @@ pins, driven from the net one level above the nearest ungated leaf, gives the
 registers that sink clustering left more than 20 um from their leaf buffer
 a BUFx4 of their own at their centroid (run 11 had two such registers 30 um
 away on M2 and M3, with 66 ps of clock slew at TT against the 60 ps that
-sign-off allows; run 12 added 42 buffers for 104 registers), regroups the
-scan chains, sets ``::clock_tree_built``, reads the flow SDC again
+sign-off allows), regroups the scan chains, sets ``::clock_tree_built``, reads the flow SDC again
 (``LIRA_FLOW_SDC``, because ORFS clears ``SDC_FILE`` after synthesis), and
 repairs setup with ``SETUP_SLACK_MARGIN`` of 20 ps and hold with
 ``HOLD_SLACK_MARGIN`` of 10 ps. ``SLEW_MARGIN`` and ``CAP_MARGIN`` of 20%
@@ -148,7 +147,11 @@ larger hold margin buys buffers on many paths without making the worst one
 safe. Run 08 added 7,091 hold buffers at 20 ps and run 09 3,114 at 10 ps. The
 ECO closes hold on the extracted view. A macro clock driven from two levels
 above the leaf (run 10) left hold at the macro inputs unrepaired and was not
-kept. ``SKIP_CTS_REPAIR_TIMING`` = 1 keeps the stock repair from running
+kept. Registers on port paths, as func times them with the test controls
+held, keep their leaf: in run 12 the extra buffer put them up to 80 ps after
+the mean arrival that the port budgets count from, and sign-off allows
+62.5 ps. Run 13 added 40 buffers for 99 registers.
+``SKIP_CTS_REPAIR_TIMING`` = 1 keeps the stock repair from running
 before the port budgets follow the tree.
 
 3.5 Routing

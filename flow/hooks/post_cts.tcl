@@ -128,7 +128,33 @@ dict for {inst_name pins} $macro_pins {
 # Sink clustering can leave a register 30 um from its leaf buffer. Routed on
 # M2 and M3, such a branch gave 66 ps of clock slew at TT (run 11), over the
 # 60 ps that sign-off allows. Registers more than 20 um from their leaf
-# buffer get a buffer of their own at their centroid.
+# buffer get a buffer of their own at their centroid. Registers on port
+# paths, as func times them with the test controls held, are left out: the buffer put them 80 ps after the mean arrival that
+# the port budgets count from (run 12), and sign-off allows 62.5 ps.
+set port_registers [dict create]
+set data_inputs {}
+foreach port [all_inputs] {
+    if {![regexp {^(clk_core|clk_ring|rst_|scan_en|test_mode)} [get_full_name $port]]} {
+        lappend data_inputs $port
+    }
+}
+set port_pins {}
+foreach path_end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend port_pins [get_property $path_end endpoint]
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 100000] {
+    lappend port_pins [get_property $path_end startpoint]
+}
+foreach pin $port_pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} {
+        dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+    }
+}
+puts "post_cts: [dict size $port_registers] cells on port paths keep their leaf"
+
 set far_limit [expr {20 * $units}]
 set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set far_buffers 0
@@ -150,7 +176,8 @@ foreach net [$block getNets] {
     set far {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"
-            || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]
+            || [dict exists $port_registers [[$iterm getInst] getName]]} {
             continue
         }
         lassign [$iterm getAvgXY] found x y
