@@ -396,3 +396,16 @@ its hold buffers cost. The cases are given in the following table.
      - The specification's power section gives the breakdown and the
        corrected expectation.
      - Lira-OCT Block Specification, section 7.7
+   * - Q8
+     - The first full pass of the 1.1 flow (run 11) failed sign-off's clock
+       check. Sink clustering left two registers 30 um from their leaf
+       buffer, routed on M2 and M3 with 66.2 ps of clock slew at TT (60 ps
+       allowed), and the operation merge's gated ``skid_clk`` branch put
+       port registers 65.8 ps before the mean (62.5 ps allowed).
+     - high
+     - Registers more than 20 um from their leaf buffer get a buffer of
+       their own after CTS, port registers excepted, and the ECO moves the
+       clock cells of port registers more than 45 ps off the mean to a
+       slower or faster flavour. A reroute of the leaf net in an ECO was
+       tried and stopped at DRT-1231.
+     - runs 11 to 14

@@ -93,14 +93,18 @@ whole `signoff run`. It takes about two hours on 8 threads.
 
 ## Views
 
-After `make signoff`, `make views` writes into `build/views` the GDS, the
-LEF abstract (reserved M7 tracks left open), Liberty for SS, TT and FF in
-func (one session a corner, resting on the typical-only SRAM views), the
-scan netlist with its chain table, the SPEF, the SDC of func and shift, and
-the technology script. `make integration-check` places two abstracts on the
-NIC's feed grid and routes buses across them on the reserved tracks; it does
-not run DRC or LVS on the test top or test signal pin access. The placement
-rules and tables are in the Lira-OCT Integration Notes.
+`make views` writes into `build/views` the GDS, the LEF abstract (reserved M7
+tracks left open, M7 obstructions fixed at release 1.0's), Liberty for SS, TT
+and FF in func (one session a corner, resting on the typical-only SRAM
+views), the scan netlist with its chain table, the SPEF, the SDC of func and
+shift, and the technology script. `make signoff` builds them, and the
+abstract and the three Liberty models are also committed in `views/`, where
+sign-off requires them to equal the ones just built. `make views-compare`
+compares the abstract with release 1.0's and fails on a moved pin.
+`make integration-check` places two abstracts on the NIC's feed grid and
+routes buses across them on the reserved tracks; it does not run DRC or LVS
+on the test top or test signal pin access. The placement rules and tables
+are in the Lira-OCT Integration Notes.
 
 ## Contents
 
@@ -111,9 +115,10 @@ rules and tables are in the Lira-OCT Integration Notes.
 | `model/` | reference model and the Murphi protocol models |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by mode: func, shift and the flow's own |
-| `flow/` | ORFS configuration, floorplan, power grid, scan and stage hooks |
+| `flow/` | ORFS configuration, floorplan, power grid, scan, spare cells, stage hooks and ECO |
 | `scripts/` | technology script, own sign-off checks, reports |
 | `signoff/` | sign-off configuration, locked limits, feed points, pending list |
 | `doc/` | specification, interface, floorplan, flow, verification, review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
+| `views/` | committed abstract and Liberty, release 1.0's abstract for comparison |
 | `tests/cases/` | inputs written by the project for its own checks |
