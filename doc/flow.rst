@@ -186,8 +186,9 @@ corner defined second loses the FF arcs that the SS Liberty lacks, which
 read hold up to 2.9 ps better than sign-off on run 11 (Correlation 1.1). It buffers any scan port that meets a flop directly, and then
 works in the order below.
 
-1. The clock cells of registers on port paths that arrive more than 45 ps
-   before or after the mean of their clock move to a slower or faster
+1. The clock cells of registers on port paths that arrive more than 50 ps
+   before or after the mean arrival at their clock's registers move to a
+   slower or faster
    flavour, from the register up to the clock gate of its branch, so that the
    port budgets, which count from the mean, hold within the 5% of the period
    that sign-off allows. Run 11 had the gated ``skid_clk`` branch of the

@@ -148,15 +148,14 @@ proc eco_swap_slew_drivers {block out} {
 }
 
 # Registers on port paths must see their clock within 5% of the period of
-# their clock's mean arrival at every corner, since the port budgets count
-# from that mean. These are the endpoints of the timed paths from the data
-# inputs and the startpoints of those to the outputs, clock gates left out.
-# The reset inputs are left out, because their paths carry exceptions. The clock cells of
-# registers more than 45 ps early move to a slower flavour, and of registers
-# more than 45 ps late to a faster one. On run 11 this session put the mean
-# at 412.6 ps where sign-off put it at 400.6 ps, hence the margin below the
-# 62.5 ps. The swap keeps the tree's wires, and the figures below are taken
-# afterwards.
+# the mean arrival at their clock's registers at every corner, since the
+# port budgets count from that mean. These are the endpoints of the timed
+# paths from the data inputs and the startpoints of those to the outputs,
+# clock gates left out. The reset inputs are left out, because their paths
+# carry exceptions. The clock cells of registers more than 50 ps early move
+# to a slower flavour, and of registers more than 50 ps late to a faster one,
+# 12.5 ps inside the limit. The swap keeps the tree's wires, and the figures
+# below are taken afterwards.
 proc eco_port_registers {block} {
     set inputs {}
     foreach port [all_inputs] {
@@ -210,11 +209,14 @@ proc eco_balance_port_registers {block limit} {
         }
         set swaps [dict create]
         dict for {clock entries} $arrivals {
+            # The mean is taken over every register of the clock, as the
+            # port budgets take it.
             set sum 0.0
-            foreach entry $entries {
-                set sum [expr {$sum + [lindex $entry 1]}]
+            set sinks [all_registers -clock [get_clocks $clock] -clock_pins]
+            foreach sink $sinks {
+                set sum [expr {$sum + [get_property $sink arrival_max_rise]}]
             }
-            set mean [expr {$sum / [llength $entries]}]
+            set mean [expr {$sum / [llength $sinks]}]
             set early 0
             set late 0
             foreach entry $entries {
@@ -414,7 +416,7 @@ proc eco_swap_hold_paths {target setup_target} {
     puts "eco: $total cells on hold paths moved to RVT, [dict size $kept] kept"
 }
 
-eco_balance_port_registers $block 45.0
+eco_balance_port_registers $block 50.0
 set func [eco_figures func]
 
 # Flavour swaps come first, because they move no wire. Only what they leave
