@@ -179,20 +179,20 @@ extraction and read setup 8 to 31 ps worse (Correlation 1.0, section 3.1).
 ``flow/eco/eco_fix.tcl`` works on the routed database with the SPEF of the
 final report, which is extracted with the kit's own rule file as sign-off's
 extraction is. It reads the SPEF before the sign-off constraints of func, so
-that the port budgets take their reference pins from routed latencies. Its
-worst figures then agree with sign-off's within 1.2 ps (Correlation 1.0,
-section 2). The session defines the fast corner first, because a fast
-corner defined second loses the FF arcs that the SS Liberty lacks, which
-read hold up to 2.9 ps better than sign-off on run 11 (Correlation 1.1). It buffers any scan port that meets a flop directly, and then
-works in the order below.
+that the port budgets take their reference pins from routed latencies. The
+session defines the fast corner first, because a fast corner defined second
+loses the FF arcs that the SS Liberty lacks, which read hold up to 2.9 ps
+better than sign-off on run 11. With both, its worst figures agree with
+sign-off's within 0.1 ps on sign-off's 100 worst paths (Correlation 1.0 and
+1.1). It buffers any scan port that meets a flop directly, and then works in
+the order below.
 
 1. The clock cells of registers on port paths that arrive more than 50 ps
    before or after the mean arrival at their clock's registers move to a
-   slower or faster
-   flavour, from the register up to the clock gate of its branch, so that the
-   port budgets, which count from the mean, hold within the 5% of the period
-   that sign-off allows. Run 11 had the gated ``skid_clk`` branch of the
-   operation merge 65.8 ps early at SS.
+   slower or faster flavour, from the register up to the clock gate of its
+   branch, so that the port budgets, which count from that mean, hold within
+   the 5% of the period that sign-off allows. Run 11 had the gated
+   ``skid_clk`` branch of the operation merge 65.8 ps early at SS.
 2. Drivers of nets over the slew limit, and the cells of every path with less
    than 20 ps of setup, move to the SLVT flavour of their own cell. A cell with
    less than 10 ps of hold at its output, a clock-tree cell and a spare cell
