@@ -429,10 +429,12 @@ if {[dict get $func setup] < $setup_target} {
 }
 set func [eco_figures func]
 
-if {[dict get $func slew] + [dict get $func cap] > 0} {
+# Repairs that add cells run only in the first session. The second one,
+# which runs when their route fails, keeps to swaps.
+if {$hold_repair && [dict get $func slew] + [dict get $func cap] > 0} {
     repair_design -slew_margin 10 -cap_margin 10
 }
-if {[dict get $func setup] < 0} {
+if {$hold_repair && [dict get $func setup] < 0} {
     repair_timing -setup -setup_margin 5
 }
 
