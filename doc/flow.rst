@@ -212,8 +212,8 @@ incremental detailed route follows. Clock nets keep their wires. When the
 router stops at a pin without an access point (DRT-1231), every net that the
 attempt names is rerouted, three times at most. The session fails when the
 route does not finish or leaves a violation. ``make eco`` then runs a second
-session that makes only the flavour swaps, so the routed wires are kept and
-the hold figure stays as the flow left it. An ECO that changes no cell keeps
+session that makes only the flavour swaps of steps 1, 2 and 4, so the routed
+wires are kept. An ECO that changes no cell keeps
 the routed wires. Its database goes through the flow's final report and GDS
 merge as the variant ``eco``, which sign-off and the own checks read. Shift is
 not judged separately, because its hold paths are those of func, and a second
