@@ -14,32 +14,40 @@ placed twice by the NIC in orientation R0.
 
 ## Status
 
-The block is **signed off**: run 07, the whole `signoff run` on the ECO
-database of run 05, gave `SIGNOFF PASS lira_oct: 28 passed`, and every own
-check passed on the same database. Run 05 was `make signoff` from an empty
-build folder at commit `2de6e1a`; its ECO stage stopped at fill, and the ECO
-was run again with `make eco` from commit `dfb5e54`, whose changes touch only
-the ECO script, followed by the floorplan check, the own checks and the
-sign-off. A single uninterrupted `make signoff` at the release commit has not
-been run yet. Release 1.0 is the state of this commit (Lira-OCT Release 1.0
-Notes): `signoff run signoff/lira_oct.toml --release` on the same database
-gave `SIGNOFF PASS lira_oct: 29 passed`, and `make views` and
-`make integration-check integration-check-bad` ran on it.
+Release 1.0 (commit `3794386`, Lira-OCT Release Notes, section 2) is signed
+off: run 07 gave `SIGNOFF PASS lira_oct: 28 passed`, and `--release` 29
+passed.
 
-Open items, none of them a sign-off miss:
+Release 1.1 is in closure. Its flow adds 40 groups of spare cells for
+metal-only changes (Lira-OCT Implementation Flow, section 7), regroups the
+scan chains by clock leaf, repairs hold in the flow with 10 ps of margin and
+closes it in the ECO on a view that agrees with sign-off, routes signals on
+M2 to M6 so that the abstract keeps release 1.0's pins and M7 obstructions,
+and puts the committed views in `views/` under sign-off. Run 11, the first
+full pass, met setup (+34.1 ps at SS) and hold (+6.8 ps at FF) with 4,095
+hold buffers and 66,467 placed cells, and failed sign-off's clock check
+(clock slew 66.2 ps at TT, port skew 65.8 ps at SS). The fixes are in the
+CTS hook and the ECO (runs 12 and 13), and run 13's routed block has one
+net over the slew limit at SS (357 ps against 320 ps), which the ECO now
+resizes. The release run has not finished. The state of each run is in
+`runs/run11_release_1_1.rst`.
 
-- Hold at FF is +1.0 ps in func and shift, less than the 4 to 6 ps that
-  hold inside a block loses in flat timing at the top. The flow's 20 ps hold
-  margin is read in a two-corner session and does not carry to sign-off.
+Open items:
+
+- Release 1.1 is not signed off yet (see above).
 - The SRAM views are typical-only fakeram and fakeregfile models, so timing
   and power through the macros are estimates, and the GDS holds the macros
   as empty cells.
 - The two-copy integration check uses abstracts and runs no DRC or LVS on
   the test top.
+- An ECO that adds cells needs the router on the routed block, which stops
+  at DRT-1231 on pins of untouched nets (runs 06, 07 and the trials of
+  release 1.1); the ECO falls back to flavour swaps.
 
-RTL freeze is at commit `17b9b7f`. The figures below are from run 07
-(sign-off record in `runs/signoff.csv`) unless named otherwise; the runs and
-their records are listed in `runs/README.rst`.
+RTL freeze is at commit `17b9b7f`; release 1.1 changes no RTL. The figures
+below are from run 07 for release 1.0 and from run 11 for release 1.1
+(sign-off record of run 07 in `runs/signoff.csv`); the runs and their
+records are listed in `runs/README.rst`.
 
 ## Targets
 
@@ -67,6 +75,21 @@ views and are estimates for paths through the macros.
 | Power (sign-off workload, TT) | none | 137.1 mW | run 07 sign-off |
 
 
+The targets of release 1.1 are listed in the following table with the best
+figures measured so far.
+
+| Release 1.1 target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | FAIL on clocks (slew 66.2 ps, port skew 65.8 ps) | run 11 |
+| Hold buffers | <= 5,000 (1.0: 10,749) | 4,095 | run 11, `make check-cell-count` |
+| Placed cells without spares | <= 67,500 (1.0: 72,948) | 66,467 | run 11, `make check-cell-count` |
+| Hold at FF, func and shift | >= +5 ps | +6.8 ps | run 11 sign-off |
+| Setup at SS, func | >= +20 ps | +34.1 ps | run 11 sign-off |
+| SLVT share | <= 15% | 14.96% | run 11, `make check-slvt` |
+| Spare cells | >= 1% of logic cells, within 25 um | 840 (1.27%), worst 19.97 um | run 11, `make check-spare-grid` |
+| IR drop per rail | <= 3% | VDD 2.48%, VSS 2.78% | run 11 sign-off |
+| Abstract equal to release 1.0's | pins and M7 obstructions | equal (400 pins, 534 obstructions) | run 11, `make views-compare` |
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off; only
@@ -88,8 +111,11 @@ on the placed database, and the two-copy integration check on the placed
 database's abstract with its two failing placements.
 
 `make signoff` rebuilds everything from an empty build folder: the flow to
-GDS, the routed-database ECO, the floorplan check, the own checks and the
-whole `signoff run`. It takes about two hours on 8 threads.
+GDS, the routed-database ECO, the views, the floorplan check, the own checks
+and the whole `signoff run`. It runs at 10 threads (`NUM_CORES`), the count
+at which the committed views were built, because a run repeats exactly only
+at a fixed thread count. Run 11's flow to GDS took 73 minutes on a 15-core
+machine shared with other runs; a release 1.0 rebuild took 3 h 43 min.
 
 ## Views
 
