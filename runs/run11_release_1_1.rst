@@ -1,6 +1,6 @@
-=====================================
-Runs 11 to 13: release 1.1
-=====================================
+==========================
+Runs 11 to 14: release 1.1
+==========================
 
 1. Runs
 =======
@@ -64,4 +64,34 @@ The own scan check failed on run 11 because it took the RTL register
 ``u_op_merge/spare_data_q[36]`` for a spare flop. It now knows spare flops by
 their top-level name and passed on run 11 (8 chains, 8,823 flops).
 
-@@RUNS_12_13@@
+3. Runs 12 and 13
+=================
+
+Run 12 took run 11's placement through the CTS hook with buffers for far
+registers (42 buffers for 104 registers) and the ECO that balances port
+registers. Its ECO read 12 port registers more than 45 ps after the mean,
+the latest ``u_op_merge/op_out_valid`` 79.5 ps late behind ``clkbuf_far_34``,
+which flavour swaps cannot take back, so the run was stopped and port
+registers keep their leaf from then on.
+
+Run 13 took run 11's placement again, with 40 buffers for 99 registers. Its
+routed block read setup -12.1 ps and hold +4.8 ps in the final report. The
+ECO moved 18 clock cells of port registers (130 registers more than 50 ps
+off the mean before, 22 by at most 52 ps after), 107 cells to SLVT for setup
+and 76 to RVT for hold, and read setup +24.1 ps and hold +8.0 ps with no
+wire moved. Its first ECO session stopped with a Tcl error because its
+script was edited while it ran; the swap-only session made the database.
+The block has one net over the slew limit at SS (72 loads, 140 um, driven by
+a BUFx10 that is SLVT already), at 357 ps against 320 ps, which no flavour
+swap can mend. The ECO now resizes such a driver to BUFx16f and routes its
+nets again, and run 13's ECO is being run again with it.
+
+4. Run 14
+=========
+
+Run 14 is ``make signoff`` in a fresh clone of ``350e4cd``, started while run
+13 was routing, so that it ends within the session. Its flow files up to the
+final report equal those of the release commit. Before its ECO stage the
+checkout is to be moved to the release commit, whose other changes are the
+ECO script, the views of run 13 and ``runs/signoff.csv``. It has not
+finished.
