@@ -1,15 +1,26 @@
-==========================
-Lira-OCT Release 1.0 Notes
-==========================
+======================
+Lira-OCT Release Notes
+======================
 
-1. Release
-==========
+1. Release 1.1
+==============
 
-Release 1.0 of Lira-OCT is the block of the commit that carries these notes,
-whose flow and ECO scripts are those of commit ``dfb5e54``. It was built by
+Release 1.1 is in closure and not released yet. Its changes and runs are
+recorded in ``runs/run11_release_1_1.rst``, and the README gives its targets
+with the best figures measured so far.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
+
+Release 1.0 of Lira-OCT is the block of commit ``3794386``, whose flow and
+ECO scripts are those of commit ``dfb5e54``. It was built by
 run 05 (``make signoff`` from an empty build folder, flow to GDS) with its
 routed-database ECO and signed off by run 07 (``signoff run
-signoff/lira_oct.toml --record`` on the ECO database). That run gave ``SIGNOFF PASS lira_oct: 28 passed``, and the own checks and
+signoff/lira_oct.toml --record`` on the ECO database). That run gave
+``SIGNOFF PASS lira_oct: 28 passed``, and the own checks and
 the floorplan check passed on the same database. Run 05's own ECO stage
 stopped at fill, so the ECO was run again by ``make eco``, and a single
 uninterrupted ``make signoff`` at the release commit has not been run.
@@ -24,8 +35,8 @@ grid with every bus on its reserved track and no router violation, and the
 copy half a pitch off (408 feeds) and the mirrored copy (408 feeds, 292
 tracks, 18 buses, router violations) failed as they must.
 
-2. Changes since the first full pass
-====================================
+2.2 Changes since the first full pass
+-------------------------------------
 
 The first full pass was run 03 (commit ``6976001``). The changes since then
 are listed in the following table, with the run that stands behind each.
@@ -50,8 +61,8 @@ views, abstract with open reserved tracks,  ``make views``, ``make integration-c
 two-copy integration check
 ==========================================  ============================================  =======
 
-3. Open items
-=============
+2.3 Open items
+--------------
 
 No sign-off check is open. The items in the following table are open as
 weaknesses of the release.
@@ -78,10 +89,11 @@ duplicated logic                        window first-zero search and fence borro
                                         at freeze
 ======================================  ==================================================
 
-4. Figures
-==========
+2.4 Figures
+-----------
 
 The sign-off figures of run 07 are in ``runs/signoff.csv`` and the README's
 table of targets. Timing and power rest on the typical-only SRAM views and
 are estimates for paths through the macros. The views are made from the ECO
-database by ``make views`` after ``make signoff`` and are not committed.
+database by ``make views`` after ``make signoff`` and were not committed in
+release 1.0.
