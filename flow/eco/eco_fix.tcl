@@ -117,11 +117,10 @@ proc eco_figures {mode} {
 
 # Drivers of nets whose slew is over the limit move to the SLVT flavour of
 # their cell, which keeps their footprint and pins.
-proc eco_swap_slew_drivers {block out resize} {
+proc eco_swap_slew_drivers {block out} {
     report_check_types -max_slew -violators > $out/eco_slew.rpt
     set report [open $out/eco_slew.rpt]
     set swapped 0
-    set resized 0
     foreach line [split [read $report] \n] {
         if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
             continue
@@ -141,16 +140,11 @@ proc eco_swap_slew_drivers {block out resize} {
             if {$faster ne "NULL" && [$faster getName] ne $master} {
                 $inst swapMaster $faster
                 incr swapped
-            } elseif {$resize && [regexp {^BUFx(\d+)f?_ASAP7_75t_SL$} $master -> drive] && $drive < 16} {
-                # A buffer that is SLVT already takes the next larger drive,
-                # which changes its footprint, so its nets are routed again.
-                $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-                incr resized
             }
         }
     }
     close $report
-    puts "eco: $swapped slew drivers moved to SLVT, $resized resized"
+    puts "eco: $swapped slew drivers moved to SLVT"
 }
 
 # Registers on port paths must see their clock within 5% of the period of
@@ -428,7 +422,7 @@ set func [eco_figures func]
 # Flavour swaps come first, because they move no wire. Only what they leave
 # goes to the repairs that add and resize cells.
 if {[dict get $func slew] > 0} {
-    eco_swap_slew_drivers $block $out $hold_repair
+    eco_swap_slew_drivers $block $out
 }
 if {[dict get $func setup] < $setup_target} {
     eco_swap_setup_paths $setup_target
