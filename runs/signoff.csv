@@ -5,7 +5,7 @@ lira_oct,bench_cycles,10091
 lira_oct,bench_op_per_kcycle,999
 lira_oct,bench_steady_end_ns,10158
 lira_oct,bench_steady_start_ns,3908
-lira_oct,cell_area_um2,9902.21
+lira_oct,cell_area_um2,9375.89
 lira_oct,core_area_um2,31560.6
 lira_oct,die_area_um2,32364
 lira_oct,excepted_endpoints,234
