@@ -409,3 +409,14 @@ its hold buffers cost. The cases are given in the following table.
        slower or faster flavour. A reroute of the leaf net in an ECO was
        tried and stopped at DRT-1231.
      - runs 11 to 14
+   * - Q9
+     - Run 13's routed block has one net in pipe 0's window (72 loads,
+       140 um of wire, BUFx10 SLVT driver) at 338 to 357 ps of slew against
+       320 ps at every corner. The flow's repair before routing, on
+       estimated wires with 20% of slew margin, did not see it, and the ECO
+       cannot mend a slew that the wire sets.
+     - high
+     - Not fixed in release 1.1, which is not signed off for it. A resize
+       to BUFx16f left 29 of 30 pins over. The fix belongs in the flow
+       (splitting such nets before routing) and needs a full run.
+     - runs 13 and 14, sign-off electrical

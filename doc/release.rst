@@ -5,9 +5,133 @@ Lira-OCT Release Notes
 1. Release 1.1
 ==============
 
-Release 1.1 is in closure and not released yet. Its changes and runs are
-recorded in ``runs/run11_release_1_1.rst``, and the README gives its targets
-with the best figures measured so far.
+1.1 State
+---------
+
+Release 1.1 adds spare cells for metal-only changes, recovers most of
+release 1.0's hold buffers at their causes, keeps release 1.0's die, macro
+positions, pins, feed points and abstract, and puts the committed views under
+sign-off. It is not signed off. Its flow is that of commit ``6801b57``, and
+commit ``b45025f`` adds the views of run 13. Run 13 (the flow from run 11's
+placement, ``make eco``, ``make views``, the own checks and ``signoff run``)
+gave ``SIGNOFF FAIL lira_oct: 29 passed; failed: electrical``. Every other
+check, the own checks and the floorplan check passed. The one miss is a
+single net of the window in pipe 0: 72 loads driven by a BUFx10 (SLVT) over
+140 um of wire reach 338 to 357 ps of slew against 320 ps, at every corner,
+so the slew is set by the wire and no flavour or drive change mends it. Run
+14, ``make signoff`` in a fresh clone, rebuilt the same database and gave
+the same verdict (section 1.5).
+
+1.2 Changes
+-----------
+
+The changes since release 1.0 are listed in the following table with the run
+that shows each.
+
+==============================================  =====================================================  =====
+Change                                          Effect                                                 Run
+==============================================  =====================================================  =====
+40 spare groups of 21 RVT cells and two tie     840 spare cells, 1.27% of the logic cells, every       13
+cells on an 8 x 5 grid, fixed after             standard cell within 19.97 um of a group
+legalization
+scan chains regrouped by clock leaf after CTS   leaf changes along the chains 6,222 to 999; hold       13
+                                                buffers on scan inputs 6,799 to 536
+hold margin of 10 ps in the flow instead of     3,114 hold buffers after CTS instead of 7,091          08, 09
+20 ps
+extraction with the kit's rules, SPEF before    the final view agrees with sign-off within 0.1 ps      11
+SDC and the fast corner first in the ECO        (Correlation 1.1)
+hold closed in the ECO by RVT flavour swaps     hold at FF +8.0 ps, no wire moved                      13
+to 8 ps
+setup closed in the ECO by SLVT flavour swaps   setup at SS +24.1 ps, SLVT 14.98%                      13
+to 20 ps, never on cells with less than
+10 ps of hold
+signals on M2 to M6, M7 obstructions fixed at   abstract equal to release 1.0's in pins and M7         13
+release 1.0's                                   obstructions
+buffers for registers far from their leaf,      clock slew 52.0 ps at TT (run 11: 66.2 ps)             13
+port registers left out
+clock cells of port registers balanced by       port skew 49.7 ps at SS (run 11: 65.8 ps)              13
+flavour in the ECO
+committed views under ``[[rebuilt]]``           sign-off's rebuilt check 4 of 4                        13
+==============================================  =====================================================  =====
+
+1.3 Targets
+-----------
+
+The targets of release 1.1 are listed against release 1.0 in the following
+table. The 1.1 figures are from run 13 and its sign-off.
+
+==========================================  ==============  ================  ========================
+Figure                                      Target          Release 1.0       Release 1.1
+==========================================  ==============  ================  ========================
+sign-off verdict                            PASS            PASS (run 07)     FAIL, electrical (missed)
+hold buffers                                at most 5,000   10,749            4,030
+placed cells without spares                 at most 67,500  72,948            66,448
+hold at FF, func and shift                  at least +5 ps  +1.0 ps           +8.0 ps
+setup at SS, func                           at least +20    +31.7 ps          +24.1 ps
+SLVT share of logic cells                   at most 15%     13.98%            14.98%
+spare cells                                 at least 1%     none              840 (1.27%)
+IR drop VDD / VSS                           at most 3%      2.48% / 2.78%     2.48% / 2.78%
+bench ack and op per 1,000 cycles, latency  666, 999, 8     666, 999, 8       666, 999, 8
+coverage lines / branches                   pass            99.5% / 98.7%     99.5% / 98.7%
+mutants all / control                       pass            90% / 85%         90% / 85%
+power (sign-off workload, TT)               none            137.1 mW          137.0 mW
+die, macro positions, pins, feed points     as release 1.0  --                unchanged
+abstract pins and M7 obstructions           as release 1.0  --                equal
+==========================================  ==============  ================  ========================
+
+1.4 Open items
+--------------
+
+The items in the following table are open.
+
+======================================  ==================================================
+Item                                    Figure and cause
+======================================  ==================================================
+electrical (slew)                       one net of ``g_pipe[0].u_pipe/u_window``
+                                        (``net7365``, 72 loads, 140 um, BUFx10 SLVT)
+                                        at 357 ps against 320 ps. Found in run 13's ECO,
+                                        after the views had to be fixed for the release
+                                        run. A resize to BUFx16f left it at 29 of 30
+                                        pins, and the ECO's incremental route of the
+                                        changed nets ran into thousands of transient
+                                        violations in its first pass. The next change is
+                                        in the flow, a fanout limit in its constraints so
+                                        that repair splits such nets before routing, and
+                                        it needs a full run.
+hold buffers on macro inputs            2,053 of the 4,030 in run 13, the SRAM clock
+                                        arriving 26 ps after the registers that launch
+                                        into it (``runs/run08_hold_trials.rst``, run 10)
+ECO that adds cells                     the router stops at DRT-1231 on pins of
+                                        untouched nets, so the ECO keeps to swaps
+SLVT share                              14.98% against the 15% of the release
+SRAM views                              typical-only fakeram and fakeregfile models;
+                                        macro timing and power are estimates, the GDS
+                                        holds the macros as empty cells
+integration check                       abstracts only, no DRC or LVS on the test top,
+                                        no signal pin access test
+======================================  ==================================================
+
+1.5 Rebuild
+-----------
+
+Run 14 was ``make signoff`` in a fresh clone with an empty build folder, at
+the Makefile's 10 threads on a 15-core machine that was running run 13's
+sign-off beside it for its first part. It took 6,080 s (1 h 41 min) and
+ended with ``SIGNOFF FAIL lira_oct (not signed off): 29 passed; failed:
+electrical``, the verdict of run 13. Every figure of run 13 came out again,
+sign-off's ``rebuilt`` check found the committed views equal to the ones
+that run 14 built (4 of 4), and its ``record`` check found the figures
+within 2% of ``runs/signoff.csv`` (21 of 21). The floorplan check and all
+nine own checks passed.
+
+The clone was made at commit ``350e4cd`` while run 13 was routing, so that
+the run would end within the working session, and was moved to commit
+``b45025f`` while run 14 was in its detailed route, before its ECO stage.
+The two commits differ in the ECO script, ``views/`` and
+``runs/signoff.csv``, which no stage before the ECO reads, so run 14 rebuilt
+commit ``b45025f`` as a clean checkout would, but it was not started from
+one. A ``make signoff`` started at the release commit itself has not been
+run.
 
 2. Release 1.0
 ==============

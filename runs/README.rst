@@ -19,13 +19,23 @@ Run  Commit     Stage reached            WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 05   2de6e1a    GDS and sign-off         -41.4 S   -66.6 S    +1.0 S     0         0      17,848
 06   8505fe0    ECO trial on run 03      --        --         --         --        --     --
 07   dfb5e54    ECO on run 05, sign-off  +31.7 S   0 S        +1.0 S     0         0      17,848
+08   e42afb2    CTS trial, 20 ps margin  +19.1 C   --         +17.1 C    --        --     --
+09   e42afb2    GRT trial, 10 ps margin  +21.5 G   0 G        -1.3 G     0         --     --
+10   e42afb2    CTS trial, macro clocks  +22.7 C   --         +1.2 C     --        --     --
+11   f5b7b08    GDS, ECO and sign-off    +34.1 S   0 S        +6.8 S     0         0      17,319
+12   edbd5f4    CTS to ECO, stopped      --        --         --         0         0      --
+13   6801b57    CTS to ECO, sign-off     +24.1 S   0 S        +8.0 S     0         0      17,322
+14   b45025f    make signoff             +24.1 S   0 S        +8.0 S     0         0      17,322
 ===  =========  =======================  ========  =========  =========  ========  =====  ==========
 
 P is at placement with ideal clocks, T after the clock tree before repair,
-C after the clock tree and its repair, S from the sign-off run (hold in
+C after the clock tree and its repair, G after global route and its repair,
+S from the sign-off run (hold in
 shift for run 03, at FF for runs 05 and 07). Run 07 is the ECO on run 05's
 routed database and the sign-off that gave SIGNOFF PASS; its record is
-section 4 and 5 of ``run05_clean_flow.rst``.
+section 4 and 5 of ``run05_clean_flow.rst``. Runs 08 to 10 are recorded in
+``run08_hold_trials.rst`` and runs 11 to 14 in ``run11_release_1_1.rst``;
+runs 13 and 14 ended with SIGNOFF FAIL on one net's slew.
 The sign-off figures of run 07 are in ``runs/signoff.csv``; run 05's
 sign-off ran on the database before its ECO.
 Area is standard cells plus the 7,946 um2 of macros (run 01: the flow's design area).
@@ -40,6 +50,7 @@ die from commit ``6976001``.
 ==========================  =====================================================================
 File                        Generator
 ==========================  =====================================================================
+``run13_units.png``         ``scripts/layout_picture.py units`` on run 13's ECO ``6_final.odb``
 ``run05_units.png``         ``scripts/layout_picture.py units`` on run 07's ``6_final.odb``
 ``run05_routing.png``       ``scripts/layout_picture.py routing --width 900`` on run 07's GDS
 ``run0N_ir_RAIL.png/.rst``  ``scripts/ir_map.py`` on the sign-off ``RAIL.voltage.csv``, with

@@ -76,22 +76,109 @@ registers keep their leaf from then on.
 
 Run 13 took run 11's placement again, with 40 buffers for 99 registers. Its
 routed block read setup -12.1 ps and hold +4.8 ps in the final report. The
-ECO moved 18 clock cells of port registers (130 registers more than 50 ps
-off the mean before, 22 by at most 52 ps after), 107 cells to SLVT for setup
-and 76 to RVT for hold, and read setup +24.1 ps and hold +8.0 ps with no
+ECO moved 18 clock cells of port registers (130 port registers more than
+50 ps off the mean before, 22 by at most 52 ps after), 107 cells to SLVT for
+setup and 76 to RVT for hold, and read setup +24.1 ps and hold +8.0 ps with no
 wire moved. Its first ECO session stopped with a Tcl error because its
-script was edited while it ran; the swap-only session made the database.
-The block has one net over the slew limit at SS (72 loads, 140 um, driven by
-a BUFx10 that is SLVT already), at 357 ps against 320 ps, which no flavour
-swap can mend. The ECO now resizes such a driver to BUFx16f and routes its
-nets again, and run 13's ECO is being run again with it.
+script was edited while it ran, and the swap-only session made the database.
+A later try resized the one remaining slew driver to BUFx16f, which left the
+session's count at 29 of 30 pins, and its incremental route reached 2,875
+transient violations in the router's first pass over the die; it was
+stopped and taken back, and the database of the swap-only session stands.
+``make views`` on it wrote the views that are committed in ``views/``.
+
+Its sign-off gave the verdict below. Every own check and the floorplan
+check passed.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+     fail slew/func/SS: 28 pins over; worst g_pipe[0].u_pipe/u_window/_19379_/B 0.3384 ns (at most 0.32)
+     fail slew/func/FF: 30 pins over; worst g_pipe[0].u_pipe/u_window/_19379_/B 0.3573 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF FAIL lira_oct (not signed off): 29 passed; failed: electrical
+
+The pins over the limit are the loads of one net (72 loads, 140 um of wire
+over a box of 34 x 12 um, BUFx10 SLVT driver). The slew is nearly the same at
+every corner, so it is set by the wire's resistance, and the flow's repair
+before routing, which works on estimated wires with 20% of slew margin, did
+not see it. The main figures of run 13 are listed in the following table
+against run 11 and release 1.0.
+
+=============================  ===============  ===============  ===============
+Figure                         Release 1.0      Run 11           Run 13
+=============================  ===============  ===============  ===============
+setup at SS (ps)               +31.7            +34.1            +24.1
+hold at FF, func/shift (ps)    +1.0             +6.8             +8.0
+hold at SS / TT (ps)           +29.3 / +14.7    +26.7 / +15.9    +22.4 / +15.7
+clock slew at TT (ps)          46.3             66.2             52.0
+port skew at SS (ps)           42.4             65.8             49.7
+hold buffers                   10,749           4,095            4,030
+placed cells without spares    72,948           66,467           66,448
+SLVT share                     13.98%           14.96%           14.98%
+utilization start / final      52.02 / 57.04%   52.39 / 55.36%   52.39 / 55.37%
+power (mW)                     137.1            137.0            137.0
+IR drop VDD / VSS              2.48 / 2.78%     2.48 / 2.78%     2.48 / 2.78%
+=============================  ===============  ===============  ===============
+
+The hold buffers of run 13 are classified by ``make report-hold-buffers``
+(timed at FF on the ECO database's SPEF) in the following two tables.
+Release 1.0's tables are in ``runs/hold_buffers_1_0.rst``. The chains into
+scan inputs fell from 5,760 (6,799 buffers) to 468 (536 buffers), and the
+macro inputs are now the largest class.
+
+============  ======  =======  =========  =================
+Endpoint      Chains  Buffers  Skew (ps)  Slack before (ps)
+============  ======  =======  =========  =================
+scan input       468      536        3.4                1.5
+macro input     1885     2053       25.5               -2.8
+functional D    1224     1436       25.9                1.3
+reset              5        5        1.8                  -
+other              0        0          -                  -
+total           3582     4030       23.9               -0.2
+============  ======  =======  =========  =================
+
+===============================  ======  =======  =========  =================
+Clock relation                   Chains  Buffers  Skew (ps)  Slack before (ps)
+===============================  ======  =======  =========  =================
+same leaf net                        39       40        0.0               -5.1
+same clock gate, different leaf       9       12        6.1                7.2
+ungated, different leaf              30       30        6.0                7.1
+different clock gates              1355     1596       14.7                1.9
+ungated and gated                   134      157       11.4              -10.4
+macro and register                 1885     2060       25.5               -2.8
+port input                          130      135          -                0.9
+total                              3582     4030
+===============================  ======  =======  =========  =================
 
 4. Run 14
 =========
 
-Run 14 is ``make signoff`` in a fresh clone of ``350e4cd``, started while run
-13 was routing, so that it ends within the session. Its flow files up to the
-final report equal those of the release commit. Before its ECO stage the
-checkout is to be moved to the release commit, whose other changes are the
-ECO script, the views of run 13 and ``runs/signoff.csv``. It has not
-finished.
+Run 14 was ``make signoff`` in a fresh clone of ``350e4cd``, started while
+run 13 was routing so that it would end within the working session. While it
+was in its detailed route, its checkout was moved to ``b45025f``, which
+differs in the ECO script, ``views/`` and ``runs/signoff.csv``, files that no
+stage before the ECO reads. It took 6,080 s and ended as below.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed
+   FAIL  electrical   7 of 13 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF FAIL lira_oct (not signed off): 29 passed; failed: electrical
+   make signoff rc=2 in 6080 s
+
+Its ECO log, its figures and its abstract are those of run 13, byte for byte
+in the case of the abstract, and its cell count is 66,448 with 4,030 hold
+buffers. The floorplan check and the nine own checks passed.
+
+5. Not checked
+==============
+
+``make signoff`` has not been started from a checkout of the release commit
+itself; run 14 was moved to it while it ran. The electrical miss is not
+mended. The ECO that adds cells was not run to its end on a 1.1 database.
+TT and shift setup were not compared with the flow's view.

@@ -10,7 +10,7 @@ error counters. The block is `lira_oct`, closed with OpenROAD-flow-scripts on
 ASAP7 cut to seven metals (M1 to M7) at 800 MHz, with 19 SRAM macros, and is
 placed twice by the NIC in orientation R0.
 
-![Lira-OCT placed by unit: pipe 0, pipe 1 and the common units around the 19 SRAM macros](runs/run05_units.png)
+![Lira-OCT placed by unit: pipe 0, pipe 1 and the common units around the 19 SRAM macros, with the 40 spare-cell groups](runs/run13_units.png)
 
 ## Status
 
@@ -18,36 +18,40 @@ Release 1.0 (commit `3794386`, Lira-OCT Release Notes, section 2) is signed
 off: run 07 gave `SIGNOFF PASS lira_oct: 28 passed`, and `--release` 29
 passed.
 
-Release 1.1 is in closure. Its flow adds 40 groups of spare cells for
-metal-only changes (Lira-OCT Implementation Flow, section 7), regroups the
-scan chains by clock leaf, repairs hold in the flow with 10 ps of margin and
-closes it in the ECO on a view that agrees with sign-off, routes signals on
-M2 to M6 so that the abstract keeps release 1.0's pins and M7 obstructions,
-and puts the committed views in `views/` under sign-off. Run 11, the first
-full pass, met setup (+34.1 ps at SS) and hold (+6.8 ps at FF) with 4,095
-hold buffers and 66,467 placed cells, and failed sign-off's clock check
-(clock slew 66.2 ps at TT, port skew 65.8 ps at SS). The fixes are in the
-CTS hook and the ECO (runs 12 and 13), and run 13's routed block has one
-net over the slew limit at SS (357 ps against 320 ps), which the ECO now
-resizes. The release run has not finished. The state of each run is in
-`runs/run11_release_1_1.rst`.
+Release 1.1 (flow of commit `6801b57`, views added in `b45025f`, Lira-OCT
+Release Notes, section 1) is **not signed off**. It adds 40 groups of spare
+cells for metal-only changes (Lira-OCT Implementation Flow, section 7),
+regroups the scan chains by clock leaf, repairs hold in the flow with 10 ps
+of margin and closes it in the ECO on a view that agrees with sign-off, routes
+signals on M2 to M6 so that the abstract keeps release 1.0's pins and M7
+obstructions, and puts the committed views in `views/` under sign-off. Run 14,
+`make signoff` in a fresh clone (moved to `b45025f` while it ran, release
+notes section 1.5), took 1 h 41 min and gave `SIGNOFF FAIL lira_oct (not
+signed off): 29 passed; failed: electrical`, as run 13 did before it. The
+miss is one net in pipe 0's window, whose 72 loads see 338 to 357 ps of slew
+against 320 ps over 140 um of wire. The views rebuilt equal to the committed
+ones, and every own check and the floorplan check passed.
 
 Open items:
 
-- Release 1.1 is not signed off yet (see above).
+- Release 1.1's electrical miss above. A resized driver does not mend it,
+  and an ECO that adds cells needs the router on the routed block, which
+  stops at DRT-1231 on pins of untouched nets. The next step is in the flow,
+  for example a fanout limit in the flow's constraints so that repair splits
+  such nets before routing, and it needs a full run; it has not been tried.
+- No `make signoff` has been started from a checkout of the release 1.1
+  commit itself (run 14 was moved to it while it ran).
+- The SLVT share is 14.98%, against the 15% of release 1.1.
 - The SRAM views are typical-only fakeram and fakeregfile models, so timing
   and power through the macros are estimates, and the GDS holds the macros
   as empty cells.
 - The two-copy integration check uses abstracts and runs no DRC or LVS on
   the test top.
-- An ECO that adds cells needs the router on the routed block, which stops
-  at DRT-1231 on pins of untouched nets (runs 06, 07 and the trials of
-  release 1.1); the ECO falls back to flavour swaps.
 
 RTL freeze is at commit `17b9b7f`; release 1.1 changes no RTL. The figures
-below are from run 07 for release 1.0 and from run 11 for release 1.1
-(sign-off record of run 07 in `runs/signoff.csv`); the runs and their
-records are listed in `runs/README.rst`.
+below are from run 07 for release 1.0 and from run 14 for release 1.1
+(sign-off record in `runs/signoff.csv`, renewed for the cell area by run 13);
+the runs and their records are listed in `runs/README.rst`.
 
 ## Targets
 
@@ -75,20 +79,23 @@ views and are estimates for paths through the macros.
 | Power (sign-off workload, TT) | none | 137.1 mW | run 07 sign-off |
 
 
-The targets of release 1.1 are listed in the following table with the best
-figures measured so far.
+The targets of release 1.1 are listed in the following table with run 14's
+figures, which equal run 13's.
 
 | Release 1.1 target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL on clocks (slew 66.2 ps, port skew 65.8 ps) | run 11 |
-| Hold buffers | <= 5,000 (1.0: 10,749) | 4,095 | run 11, `make check-cell-count` |
-| Placed cells without spares | <= 67,500 (1.0: 72,948) | 66,467 | run 11, `make check-cell-count` |
-| Hold at FF, func and shift | >= +5 ps | +6.8 ps | run 11 sign-off |
-| Setup at SS, func | >= +20 ps | +34.1 ps | run 11 sign-off |
-| SLVT share | <= 15% | 14.96% | run 11, `make check-slvt` |
-| Spare cells | >= 1% of logic cells, within 25 um | 840 (1.27%), worst 19.97 um | run 11, `make check-spare-grid` |
-| IR drop per rail | <= 3% | VDD 2.48%, VSS 2.78% | run 11 sign-off |
-| Abstract equal to release 1.0's | pins and M7 obstructions | equal (400 pins, 534 obstructions) | run 11, `make views-compare` |
+| Sign-off | SIGNOFF PASS | FAIL on electrical (one net, 357 ps against 320 ps); 29 checks pass | run 14 |
+| Hold buffers | <= 5,000 (1.0: 10,749) | 4,030 | run 14, `make check-cell-count` |
+| Placed cells without spares | <= 67,500 (1.0: 72,948) | 66,448 | run 14, `make check-cell-count` |
+| Hold at FF, func and shift | >= +5 ps | +8.0 ps (SS +22.4, TT +15.7) | run 14 sign-off |
+| Setup at SS, func | >= +20 ps | +24.1 ps (TT +196.2, FF +280.3) | run 14 sign-off |
+| SLVT share | <= 15% | 14.98% | run 14, `make check-slvt` |
+| Spare cells | >= 1% of logic cells, within 25 um | 840 (1.27%), worst 19.97 um | run 14, `make check-spare-grid` |
+| IR drop per rail | <= 3% | VDD 2.48%, VSS 2.78% | run 14 sign-off |
+| Clock slew at TT, port skew at SS | 60 ps, 62.5 ps | 52.0 ps, 49.7 ps | run 14 sign-off |
+| Abstract equal to release 1.0's | pins and M7 obstructions | equal (400 pins, 534 obstructions) | run 14, `make views-compare` |
+| Committed views rebuilt | equal | 4 of 4 | run 14 sign-off |
+| Bench | 666, 999, 8 or better | 666, 999, 8 | run 14 sign-off |
 
 ## Tools
 
@@ -114,8 +121,8 @@ database's abstract with its two failing placements.
 GDS, the routed-database ECO, the views, the floorplan check, the own checks
 and the whole `signoff run`. It runs at 10 threads (`NUM_CORES`), the count
 at which the committed views were built, because a run repeats exactly only
-at a fixed thread count. Run 11's flow to GDS took 73 minutes on a 15-core
-machine shared with other runs; a release 1.0 rebuild took 3 h 43 min.
+at a fixed thread count. Run 14 took 1 h 41 min on a 15-core machine that
+was running another sign-off beside it for part of the time.
 
 ## Views
 
