@@ -413,10 +413,10 @@ the database, so repair_design and repair_timing neither resize nor rebuffer
 them. The flop is left unmarked, because a dont_touch instance on a clock net
 stops the tree builder (ODB-0370).
 
-7.4 Trial on the 1.0 placement
-------------------------------
+7.4 Spares in the flow
+----------------------
 
-The scripts were tried on a copy of run 05's global placement
+The scripts were first tried on a copy of run 05's global placement
 (``3_3_place_gp.odb``), followed by repair_design, repair_timing,
 detailed placement, ``fix_spares.tcl`` and clock_tree_synthesis in one
 OpenROAD session at the slow corner. The tree was built with BUFx4 and
@@ -437,7 +437,11 @@ repair and clock tree                no spare cell resized, 880 cells and 80 tie
 clock tree                           1,706 register sinks, all 40 spare flops on tree buffers
 ===================================  ===================================================
 
-The full flow with the spares, and sign-off on it, have not been run.
+In the full flow of run 14, the 40 groups held 920 cells (840 spare cells,
+1.27% of the 65,965 logic cells), every standard cell lay within 19.97 um of
+a group centroid, and ``make check-spare-grid`` passed on the signed-off
+database, as did equivalence and gate-level simulation. The groups are drawn
+in ``runs/run13_units.png``.
 
 7.5 Rules of a metal-only change
 --------------------------------

@@ -54,9 +54,9 @@ The abstract and the three timing models are also committed in ``views/``, as
 ``build/views`` after a run, once the abstract has passed the comparison of
 section 2.4. ``make signoff`` builds the views after the ECO, and sign-off
 then requires each committed file to equal the one just built (the Liberty
-figures within 1% or 0.5 ps). Until the views of release 1.1 are committed,
-the four files are those of release 1.0. ``views/release_1.0/lira_oct.lef``
-holds the release 1.0 abstract as the reference for section 2.4.
+figures within 1% or 0.5 ps). The committed files are those of run 13, and
+run 14 rebuilt them equal. ``views/release_1.0/lira_oct.lef`` holds the
+release 1.0 abstract as the reference for section 2.4.
 
 The kit has no layout for the four SRAM masters, so the GDS holds them as
 empty cells named after the masters (``fakeram_256x64`` and the three
