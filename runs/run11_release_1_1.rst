@@ -175,7 +175,33 @@ Its ECO log, its figures and its abstract are those of run 13, byte for byte
 in the case of the abstract, and its cell count is 66,448 with 4,030 hold
 buffers. The floorplan check and the nine own checks passed.
 
-5. Not checked
+5. Trial of a fanout limit (run 15)
+===================================
+
+Run 15 tried the flow change named for the electrical miss, in a scratch
+clone that was not committed: ``set_max_fanout 48 [current_design]`` at the
+end of ``constraints/lira_oct.flow.sdc``, which only the flow reads, with the
+flow of ``6801b57`` otherwise, at 12 threads. The placement's repair found
+224 fanout violations and inserted 2,216 buffers in 607 nets (the count
+includes the long-wire and slew repairs). After CTS no signal net has more
+than 48 loads (the net of the miss had 72), and 629 nets have more than 32. The figures after CTS are listed in the following table
+against run 13.
+
+===========================  ================  ================
+Figure after CTS             Run 13            Run 15
+===========================  ================  ================
+placed cells (no spares)     65,396            65,708
+hold buffers                 3,125             3,492
+repair buffers               2,836             2,784
+setup / hold, flow view      +21.4 / +7.2 ps   +18.6 / +4.8 ps
+===========================  ================  ================
+
+Global routing of run 15 had no overflow (30.69% of the resources). The run
+was stopped there at the end of the session, so it shows the cost of the
+change before routing, not that the miss is gone after detailed routing. The
+change would also change the views, so it needs the two runs of a release.
+
+6. Not checked
 ==============
 
 ``make signoff`` has not been started from a checkout of the release commit

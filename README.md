@@ -38,7 +38,9 @@ Open items:
   and an ECO that adds cells needs the router on the routed block, which
   stops at DRT-1231 on pins of untouched nets. The next step is in the flow,
   for example a fanout limit in the flow's constraints so that repair splits
-  such nets before routing, and it needs a full run; it has not been tried.
+  such nets before routing. A trial to global routing (run 15) split every
+  net over 48 loads for 312 more cells after CTS; the full run that would
+  show the miss gone has not been made.
 - No `make signoff` has been started from a checkout of the release 1.1
   commit itself (run 14 was moved to it while it ran).
 - The SLVT share is 14.98%, against the 15% of release 1.1.
