@@ -26,6 +26,7 @@ Run  Commit     Stage reached            WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 12   edbd5f4    CTS to ECO, stopped      --        --         --         0         0      --
 13   6801b57    CTS to ECO, sign-off     +24.1 S   0 S        +8.0 S     0         0      17,322
 14   b45025f    make signoff             +24.1 S   0 S        +8.0 S     0         0      17,322
+15   6801b57    GRT trial, fanout 48     +18.6 C   --         +4.8 C     0         --     --
 ===  =========  =======================  ========  =========  =========  ========  =====  ==========
 
 P is at placement with ideal clocks, T after the clock tree before repair,
@@ -35,7 +36,8 @@ shift for run 03, at FF for runs 05 and 07). Run 07 is the ECO on run 05's
 routed database and the sign-off that gave SIGNOFF PASS; its record is
 section 4 and 5 of ``run05_clean_flow.rst``. Runs 08 to 10 are recorded in
 ``run08_hold_trials.rst`` and runs 11 to 14 in ``run11_release_1_1.rst``;
-runs 13 and 14 ended with SIGNOFF FAIL on one net's slew.
+runs 13 and 14 ended with SIGNOFF FAIL on one net's slew, and run 15
+is a trial of the flow change for it, in a clone that was not committed.
 The sign-off figures of run 07 are in ``runs/signoff.csv``; run 05's
 sign-off ran on the database before its ECO.
 Area is standard cells plus the 7,946 um2 of macros (run 01: the flow's design area).
