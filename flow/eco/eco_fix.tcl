@@ -147,6 +147,76 @@ proc eco_swap_slew_drivers {block out} {
     puts "eco: $swapped slew drivers moved to SLVT"
 }
 
+# A net whose slew is still over the limit is split: the half of its loads
+# farther from the driver gets a buffer of its own, placed at their centre.
+# Its wire is the cause where it matters: run 13's one net over the limit
+# (72 loads, 140 um, 105 um of it on M2 and M3) read 1.45 to 1.53 times its
+# global-route estimate once extracted, so a larger or faster driver does not
+# mend it. Each split adds a cell, so it runs only in the first session.
+proc eco_split_slew_nets {block out} {
+    report_check_types -max_slew -violators > $out/eco_slew_split.rpt
+    set report [open $out/eco_slew_split.rpt]
+    set nets [dict create]
+    foreach line [split [read $report] \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "eco: slew report names an unknown pin $pin_name"
+        }
+        set net [$pin net]
+        dict set nets [[sta::sta_to_db_net $net] getName] $net
+    }
+    close $report
+    set split 0
+    dict for {name net} $nets {
+        set driver ""
+        set loads {}
+        foreach pin [get_pins -of_objects $net] {
+            set iterm [sta::sta_to_db_pin $pin]
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$iterm isOutputSignal]} {
+                set driver [list $x $y]
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads [list $pin $x $y]
+            }
+        }
+        if {$driver eq "" || [llength $loads] < 4} {
+            puts "eco: net $name not split ([llength $loads] loads)"
+            continue
+        }
+        lassign $driver dx dy
+        set ranked {}
+        foreach load $loads {
+            lassign $load pin x y
+            lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $pin $x $y]
+        }
+        set ranked [lsort -integer -decreasing -index 0 $ranked]
+        set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+        set pins {}
+        set sx 0
+        set sy 0
+        foreach load $far {
+            lassign $load distance pin x y
+            lappend pins $pin
+            incr sx $x
+            incr sy $y
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set cx [expr {double($sx) / [llength $far] / $dbu}]
+        set cy [expr {double($sy) / [llength $far] / $dbu}]
+        insert_buffer -buffer_cell BUFx10_ASAP7_75t_L -load_pins $pins -location [list $cx $cy] \
+            -buffer_name eco_slew_buffer_$split -net_name eco_slew_net_$split
+        puts [format "eco: net %s split, %d of %d loads to eco_slew_buffer_%d at %.2f %.2f um" \
+            $name [llength $far] [llength $loads] $split $cx $cy]
+        incr split
+    }
+    puts "eco: $split nets split for slew"
+}
+
 # Registers on port paths must see their clock within 5% of the period of
 # the mean arrival at their clock's registers at every corner, since the
 # port budgets count from that mean. These are the endpoints of the timed
@@ -431,6 +501,10 @@ set func [eco_figures func]
 
 # Repairs that add cells run only in the first session. The second one,
 # which runs when their route fails, keeps to swaps.
+if {$hold_repair && [dict get $func slew] > 0} {
+    eco_split_slew_nets $block $out
+    set func [eco_figures func]
+}
 if {$hold_repair && [dict get $func slew] + [dict get $func cap] > 0} {
     repair_design -slew_margin 10 -cap_margin 10
 }
