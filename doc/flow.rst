@@ -198,8 +198,14 @@ the order below.
    less than 10 ps of hold at its output, a clock-tree cell and a spare cell
    keep their flavour. A flavour swap keeps the footprint and every pin, so no
    wire moves.
-3. What the swaps leave over the limits goes to ``repair_design`` (10% margin)
-   and ``repair_timing -setup`` (5 ps).
+3. A net whose slew the driver swap leaves over the limit is split: the half
+   of its loads farther from the driver (by Manhattan distance) moves to a
+   new BUFx10 at their centre. On run 13's database the one such net, 72
+   loads over 140 um of wire, most of it on M2 and M3, read 1.45 to 1.53
+   times its global-route slew once extracted, so no driver size mends it.
+   What is left over the limits goes to ``repair_design`` (10% margin) and
+   ``repair_timing -setup`` (5 ps). ``repair_design`` sees no estimated
+   parasitics in this session (EST-0027) and did nothing on runs 13 and 14.
 4. The cells of every path with less than 8 ps of hold, the launching flop
    included, move to the RVT flavour of their own cell where their output
    keeps at least 40 ps of setup. This moves no wire either.
@@ -214,7 +220,10 @@ attempt names is rerouted, three times at most. The session fails when the
 route does not finish or leaves a violation. ``make eco`` then runs a second
 session that makes only the flavour swaps of steps 1, 2 and 4, so the routed
 wires are kept. An ECO that changes no cell keeps
-the routed wires. Its database goes through the flow's final report and GDS
+the routed wires. On run 17 the split's two nets and the cell beside the new
+buffer were routed in one attempt, and the router's passes over the whole die
+took 12 minutes at 10 threads (3,940 violations after the first pass, none
+after the seventh). Its database goes through the flow's final report and GDS
 merge as the variant ``eco``, which sign-off and the own checks read. Shift is
 not judged separately, because its hold paths are those of func, and a second
 ``read_sdc`` in one session adds to the first.
