@@ -416,7 +416,23 @@ its hold buffers cost. The cases are given in the following table.
        estimated wires with 20% of slew margin, did not see it, and the ECO
        cannot mend a slew that the wire sets.
      - high
-     - Not fixed in release 1.1, which is not signed off for it. A resize
-       to BUFx16f left 29 of 30 pins over. The fix belongs in the flow
-       (splitting such nets before routing) and needs a full run.
-     - runs 13 and 14, sign-off electrical
+     - The net read 1.45 to 1.53 times its global-route slew once
+       extracted, other nets near the limit 1.1 to 1.3 times. A resize to
+       BUFx16f left 29 of 30 pins over. The ECO's first session now splits
+       a net that the driver swap leaves over the limit, the farther half of
+       its loads on a new BUFx10 at their centre, and routes it
+       incrementally (run 17: one attempt, worst slew after it 286.8 ps).
+     - runs 13, 14, 17 and 18, sign-off electrical
+   * - Q10
+     - A fanout limit of 48 in the flow's constraints, tried for Q9,
+       placed the block anew, and one mid-level net of pipe 0's ``y_clk``
+       tree was routed 182 um for a box of 64 um. Its delay went from
+       47 ps after CTS to 167 ps at global route, and hold into the
+       registers behind it from +25.9 to -113.4 ps; repair ended at
+       -73.2 ps.
+     - high
+     - The limit was taken out again and run 13's placement kept. The flow
+       has no check that compares a clock net's routed length with its
+       estimate after global routing, so another placement change can bring
+       the same failure back; it shows only as hold at global route.
+     - runs 15 and 16

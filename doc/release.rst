@@ -11,16 +11,19 @@ Lira-OCT Release Notes
 Release 1.1 adds spare cells for metal-only changes, recovers most of
 release 1.0's hold buffers at their causes, keeps release 1.0's die, macro
 positions, pins, feed points and abstract, and puts the committed views under
-sign-off. It is not signed off. Its flow is that of commit ``6801b57``, and
-commit ``b45025f`` adds the views of run 13. Run 13 (the flow from run 11's
-placement, ``make eco``, ``make views``, the own checks and ``signoff run``)
-gave ``SIGNOFF FAIL lira_oct: 29 passed; failed: electrical``. Every other
-check, the own checks and the floorplan check passed. The one miss is a
-single net of the window in pipe 0: 72 loads driven by a BUFx10 (SLVT) over
-140 um of wire reach 338 to 357 ps of slew against 320 ps, at every corner,
-so the slew is set by the wire and no flavour or drive change mends it. Run
-14, ``make signoff`` in a fresh clone, rebuilt the same database and gave
-the same verdict (section 1.5).
+sign-off. It is the block of commit ``f882de3`` and is signed off: run 18,
+``make signoff`` in a fresh clone of that commit with an empty build folder,
+gave ``SIGNOFF PASS lira_oct: 30 passed`` (section 1.5).
+
+Runs 13 and 14 had failed one check, electrical: one net of the window in
+pipe 0, 72 loads driven by a BUFx10 over 140 um of wire, most of it on M2 and
+M3, at 338 to 357 ps of slew against 320 ps at every corner. Its extracted
+slew was 1.45 to 1.53 times the global-route estimate that the flow's repair
+works on, so neither that repair nor a larger driver mended it. A fanout
+limit in the flow's constraints placed the block anew and broke hold at
+global routing (run 16), and was taken out again. The ECO now splits such a
+net instead, the farther half of its loads on a new buffer, and routes it
+incrementally (run 17).
 
 1.2 Changes
 -----------
@@ -51,23 +54,26 @@ buffers for registers far from their leaf,      clock slew 52.0 ps at TT (run 11
 port registers left out
 clock cells of port registers balanced by       port skew 49.7 ps at SS (run 11: 65.8 ps)              13
 flavour in the ECO
-committed views under ``[[rebuilt]]``           sign-off's rebuilt check 4 of 4                        13
+committed views under ``[[rebuilt]]``           sign-off's rebuilt check 4 of 4                        18
+a net still over the slew limit after the       worst slew 286.8 ps at SS against 320 ps (runs 13      18
+ECO's driver swap split, the farther half of    and 14: 338 ps); hold at FF +8.0 to +7.1 ps, setup
+its loads on a new BUFx10                       at SS +24.1 to +23.1 ps
 ==============================================  =====================================================  =====
 
 1.3 Targets
 -----------
 
 The targets of release 1.1 are listed against release 1.0 in the following
-table. The 1.1 figures are from run 13 and its sign-off.
+table. The 1.1 figures are from run 18 and its sign-off.
 
 ==========================================  ==============  ================  ========================
 Figure                                      Target          Release 1.0       Release 1.1
 ==========================================  ==============  ================  ========================
-sign-off verdict                            PASS            PASS (run 07)     FAIL, electrical (missed)
+sign-off verdict                            PASS            PASS (run 07)     PASS (run 18)
 hold buffers                                at most 5,000   10,749            4,030
-placed cells without spares                 at most 67,500  72,948            66,448
-hold at FF, func and shift                  at least +5 ps  +1.0 ps           +8.0 ps
-setup at SS, func                           at least +20    +31.7 ps          +24.1 ps
+placed cells without spares                 at most 67,500  72,948            66,449
+hold at FF, func and shift                  at least +5 ps  +1.0 ps           +7.1 ps
+setup at SS, func                           at least +20    +31.7 ps          +23.1 ps
 SLVT share of logic cells                   at most 15%     13.98%            14.98%
 spare cells                                 at least 1%     none              840 (1.27%)
 IR drop VDD / VSS                           at most 3%      2.48% / 2.78%     2.48% / 2.78%
@@ -87,51 +93,49 @@ The items in the following table are open.
 ======================================  ==================================================
 Item                                    Figure and cause
 ======================================  ==================================================
-electrical (slew)                       one net of ``g_pipe[0].u_pipe/u_window``
-                                        (``net7365``, 72 loads, 140 um, BUFx10 SLVT)
-                                        at 357 ps against 320 ps. Found in run 13's ECO,
-                                        after the views had to be fixed for the release
-                                        run. A resize to BUFx16f left it at 29 of 30
-                                        pins, and the ECO's incremental route of the
-                                        changed nets ran into thousands of transient
-                                        violations in its first pass. The next change is
-                                        in the flow, a fanout limit in its constraints so
-                                        that repair splits such nets before routing, and
-                                        it needs a full run.
 hold buffers on macro inputs            2,053 of the 4,030 in run 13, the SRAM clock
                                         arriving 26 ps after the registers that launch
                                         into it (``runs/run08_hold_trials.rst``, run 10)
-ECO that adds cells                     the router stops at DRT-1231 on pins of
-                                        untouched nets, so the ECO keeps to swaps
-SLVT share                              14.98% against the 15% of the release
+ECO that adds cells                     the incremental route passes over the whole die:
+                                        for one buffer in run 17 its first pass left
+                                        3,940 violations and 16,432 nets changed
+                                        capacitance. It routed clean in one attempt
+                                        there; a larger ECO may not, and then the
+                                        swap-only session stands and its fix is lost
+clock nets after a placement change     a fanout limit of 48 (run 16) gave one net of
+                                        pipe 0's ``y_clk`` tree 182 um of route for a
+                                        64 um box and -136.5 ps of hold at global
+                                        route; no check in the flow looks for it
+SLVT share                              14.98%, just under the 15% of the release
 SRAM views                              typical-only fakeram and fakeregfile models;
                                         macro timing and power are estimates, the GDS
                                         holds the macros as empty cells
 integration check                       abstracts only, no DRC or LVS on the test top,
                                         no signal pin access test
+repeated code                           the ECO's setup and hold swap procedures share
+                                        about 35 lines of path walking, and the search
+                                        for port registers is written in the ECO and in
+                                        the CTS hook
 ======================================  ==================================================
 
 1.5 Rebuild
 -----------
 
-Run 14 was ``make signoff`` in a fresh clone with an empty build folder, at
-the Makefile's 10 threads on a 15-core machine that was running run 13's
-sign-off beside it for its first part. It took 6,080 s (1 h 41 min) and
-ended with ``SIGNOFF FAIL lira_oct (not signed off): 29 passed; failed:
-electrical``, the verdict of run 13. Every figure of run 13 came out again,
-sign-off's ``rebuilt`` check found the committed views equal to the ones
-that run 14 built (4 of 4), and its ``record`` check found the figures
-within 2% of ``runs/signoff.csv`` (21 of 21). The floorplan check and all
-nine own checks passed.
+Run 18 was ``make signoff`` in a fresh clone of ``f882de3`` with an empty
+build folder, at the Makefile's 10 threads, on a 15-core machine that ran a
+sign-off and a CI check beside it for part of the time. It took 7,240 s
+(2 h 1 min) and ended with
+``SIGNOFF PASS lira_oct: 30 passed; not applicable: frozen, antenna,
+levels, faults``. Sign-off's ``rebuilt`` check found the committed views
+equal to the ones that run 18 built (4 of 4), and its ``record`` check found
+the figures within 2% of ``runs/signoff.csv`` (21 of 21). The floorplan
+check and all nine own checks passed, and ``make views-compare`` found the
+abstract equal to release 1.0's.
 
-The clone was made at commit ``350e4cd`` while run 13 was routing, so that
-the run would end within the working session, and was moved to commit
-``b45025f`` while run 14 was in its detailed route, before its ECO stage.
-The two commits differ in the ECO script, ``views/`` and
-``runs/signoff.csv``, which no stage before the ECO reads, so run 14 rebuilt
-commit ``b45025f`` as a clean checkout would, but it was not started from
-one. A ``make signoff`` started at the release commit itself has not been
-run.
+The views of ``f882de3`` were made by run 17: ``make eco`` and ``make
+views`` in run 14's build, whose stages before the ECO were up to date by
+content. Run 18's ECO log equals run 17's line for line apart from paths and
+run times, and its figures equal run 17's.
 
 2. Release 1.0
 ==============

@@ -27,6 +27,9 @@ Run  Commit     Stage reached            WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 13   6801b57    CTS to ECO, sign-off     +24.1 S   0 S        +8.0 S     0         0      17,322
 14   b45025f    make signoff             +24.1 S   0 S        +8.0 S     0         0      17,322
 15   6801b57    GRT trial, fanout 48     +18.6 C   --         +4.8 C     0         --     --
+16   be5e6ea    GRT, stopped in route    -2.5 G    -10.0 G    -73.2 G    0         --     --
+17   be64f2a    ECO on run 14, sign-off  +23.1 S   0 S        +7.1 S     0         0      17,322
+18   f882de3    make signoff             +23.1 S   0 S        +7.1 S     0         0      17,322
 ===  =========  =======================  ========  =========  =========  ========  =====  ==========
 
 P is at placement with ideal clocks, T after the clock tree before repair,
@@ -36,8 +39,11 @@ shift for run 03, at FF for runs 05 and 07). Run 07 is the ECO on run 05's
 routed database and the sign-off that gave SIGNOFF PASS; its record is
 section 4 and 5 of ``run05_clean_flow.rst``. Runs 08 to 10 are recorded in
 ``run08_hold_trials.rst`` and runs 11 to 14 in ``run11_release_1_1.rst``;
-runs 13 and 14 ended with SIGNOFF FAIL on one net's slew, and run 15
-is a trial of the flow change for it, in a clone that was not committed.
+runs 13 and 14 ended with SIGNOFF FAIL on one net's slew, run 15
+is a trial of a flow change for it, in a clone that was not committed, and
+run 16 the same change as a full run, stopped at global routing. Run 17 is
+the ECO that splits the net, on run 14's build, and run 18 the release run
+of release 1.1, which gave SIGNOFF PASS.
 The sign-off figures of run 07 are in ``runs/signoff.csv``; run 05's
 sign-off ran on the database before its ECO.
 Area is standard cells plus the 7,946 um2 of macros (run 01: the flow's design area).

@@ -1,12 +1,13 @@
 ==========================
-Runs 11 to 14: release 1.1
+Runs 11 to 18: release 1.1
 ==========================
 
 1. Runs
 =======
 
-The three runs of release 1.1 are listed in the following table. Every one
-ran at 10 threads, the Makefile's pinned count, on a checkout of its own.
+The runs of release 1.1 are listed in the following table. Every one ran at
+10 threads, the Makefile's pinned count, on a checkout of its own, except run
+15, which ran at 12.
 
 =====  ==========================================  ================================================
 Run    Command and commit                          Purpose
@@ -21,7 +22,17 @@ Run    Command and commit                          Purpose
        the flow of ``33996eb``, then ``make        sign-off of the release flow
        views``, the own checks and ``signoff
        run``
-14     ``make signoff`` in a fresh clone           the release run
+14     ``make signoff`` in a fresh clone           the release run of ``b45025f``, moved while
+                                                   it ran; SIGNOFF FAIL on one net's slew
+15     the flow to global routing with a fanout    trial of a flow fix for the slew miss
+       limit of 48, in an uncommitted clone
+16     ``make signoff`` at ``be5e6ea`` (the        the same fix as a full run; stopped in
+       fanout limit committed)                     detailed routing on hold at global route
+17     ``make eco`` and ``make views`` in run      the ECO's net split; the views committed in
+       14's build with the ECO of ``be64f2a``,     ``f882de3``; SIGNOFF PASS on its database
+       then the own checks and ``signoff run``
+18     ``make signoff`` in a fresh clone of        the release run of release 1.1; SIGNOFF PASS
+       ``f882de3``
 =====  ==========================================  ================================================
 
 2. Run 11
@@ -201,10 +212,144 @@ was stopped there at the end of the session, so it shows the cost of the
 change before routing, not that the miss is gone after detailed routing. The
 change would also change the views, so it needs the two runs of a release.
 
-6. Not checked
+6. Run 16: the fanout limit to global routing
+=============================================
+
+Run 16 was ``make signoff`` in a fresh clone of ``be5e6ea``, which put the
+fanout limit of run 15 into the flow's constraints, at 10 threads. Through
+CTS it repeated run 15's figures exactly (224 fanout violations, 2,216
+buffers in 607 nets at placement, setup +18.55 ps and hold +4.82 ps in the
+flow's view after CTS), although run 15 had run at 12 threads.
+
+Run 15's record above stops at the first global route. The stage went on to
+repair there, and run 16 shows what it gave: setup repair ended at -2.5 ps
+(64 endpoints), and 990 endpoints failed hold, the worst
+``g_pipe[0].u_pipe/u_window/y_merged[158]$_DFF_P_/D`` at -136.5 ps. Hold
+repair ended at -73.2 ps on ``y_merged[169]`` (SI), with a total of
+-1,647 ps and RSZ-0064, after the area had grown by 1.2%; the stage took
+27 min 19 s, against 10 min 17 s in run 13. Run 13's stage ended with hold
+met in the flow's view after 111 hold buffers.
+
+A session on run 16's CTS database (global route as the flow runs it,
+parasitics from the global route, FF) timed the path from
+``x_select[158]`` to ``y_merged[158]`` at +25.9 ps with placement parasitics
+and -113.4 ps with global-route parasitics. The difference is one net of the
+window's ``y_clk`` tree, ``clknet_2_3_0``: its global route is 181.8 um long
+for a box of 63.9 um, on M4 and M5, and its wire to ``clkbuf_leaf_7`` took
+167.4 ps against 47.1 ps estimated. The registers behind that leaf capture
+late, so the paths into them fail hold. The new placement made this net; run
+13's did not. The run was stopped in its detailed route after 3,750 s, and
+the limit was taken out of the constraints again (``3886406``), so run 13's
+placement stands. The commit message of ``3886406`` speaks of thousands of
+hold buffers; the repair's table does not give the count (its closing line
+says 36), only the 1.2% of area.
+
+7. Run 17: the ECO splits the net
+=================================
+
+Run 17 was ``make eco`` in run 14's clone and build, with the ECO script of
+``be64f2a``; every stage before the ECO was up to date by content. The new
+step in the ECO's first session split the one net still over the limit after
+the driver swap::
+
+   eco: net g_pipe\[0\].u_pipe/u_window/net7365 split, 36 of 72 loads to eco_slew_buffer_0 at 121.28 94.91 um
+   eco: 1 nets split for slew
+   eco: func setup 26.309954320393885 hold 3.0056790510021716 slew 0 cap 0
+   eco: 76 cells on hold paths moved to RVT, 104 kept
+   eco: func setup 24.148239060508455 hold 8.010675488313819 slew 0 cap 0
+   eco: 2 nets rerouted
+   eco: detailed route done after 1 attempts
+
+The buffer (``g_pipe[0].u_pipe/u_window/eco_slew_buffer_012676``, BUFx10
+LVT; the tool appends a number to the name) moved 0.1 um in legalization.
+Its two nets were routed again, and the router's passes over the whole die
+took 11 min 51 s: 3,940 violations after the first pass, 943, 809, 32, 7, 7
+and none after the seventh. The new nets have no extracted parasitics in the
+session, so its figures after the split are those of the other nets. The
+eco variant's final report, extracted again with the kit's rules, read
+setup +23.1 ps and hold +7.1 ps and lists no slew violation (run 14: 30
+pins up to 357 ps). 16,432 of the 67,180 nets of the base SPEF have another
+capacitance in the eco SPEF, so the router moved wires well beyond the two
+nets. The ECO took 1,350 s with its report and GDS.
+
+``make views views-compare`` then wrote the views. The abstract is byte for
+byte the committed one and equal to release 1.0's (400 pins, 602 ports, 534
+M7 obstructions). The Liberty models differ from run 13's in 1,359 to 1,378
+lines, by at most 2.1 ps or fF, and were committed in ``f882de3``, the
+release commit.
+
+In the same clone, moved to ``f882de3`` (same files as the build, the views
+now committed), ``make check-floorplan``, ``make -k own-checks`` and
+``signoff run signoff/lira_oct.toml -j 4`` then ran on run 17's database.
+The floorplan check and the nine own checks passed (SLVT 14.98%, 10,089 of
+67,369 logic cells; 66,449 placed cells with 4,030 hold buffers; 840 spare
+cells, worst reach 19.97 um; 8 chains shifted). Sign-off gave:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS lira_oct: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The worst slew is now 286.8 ps at SS on ``g_pipe[1].u_pipe/u_window/place6961/A``
+(limit 320 ps). Setup is +23.1 ps at SS, +196.0 at TT and +280.1 at FF;
+hold is +23.3 ps at SS, +16.2 at TT and +7.1 at FF, in func and shift alike.
+Clock slew at TT is 52.0 ps, port skew at SS 50.9 ps, IR drop 2.48% (VDD)
+and 2.78% (VSS), power 137.0 mW. This sign-off ran on a database made by
+``make eco`` in an older build, so it is not the release run; run 18 is.
+
+8. Run 18: the release run
+==========================
+
+Run 18 was ``make signoff`` in a fresh clone of ``f882de3``, the release
+commit, with an empty build folder, at the Makefile's 10 threads, started at
+17:40 and not moved. For its first 60 minutes the machine also ran run 17's
+sign-off (4 jobs) and a CI check (4 threads). It ended as below.
+
+.. code-block:: text
+
+   CHECK_FLOORPLAN PASS
+   PASS compare_abstracts: .../views/lira_oct.lef has the outline, pins and M7 obstructions of .../views/release_1.0/lira_oct.lef
+   PASS  rebuilt      4 of 4 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS lira_oct: 30 passed; not applicable: frozen, antenna, levels, faults
+   make signoff rc=0 in 7240 s
+
+The nine own checks passed with run 17's figures, and sign-off's figures and
+the items of its clocks, electrical and slack checks equal run 17's; only the
+bench's run time differs. Its ECO log equals run 17's line for line apart
+from paths and run times. The figures of release 1.1 are listed in the
+following table.
+
+=============================  ==========================  ==========================
+Figure                         Run 14                      Run 18
+=============================  ==========================  ==========================
+sign-off                       FAIL, electrical            PASS, 30 checks
+worst slew at SS (ps)          338.4                       286.8
+setup at SS / TT / FF (ps)     +24.1 / +196.2 / +280.3     +23.1 / +196.0 / +280.1
+hold at FF / SS / TT (ps)      +8.0 / +22.4 / +15.7        +7.1 / +23.3 / +16.2
+clock slew at TT (ps)          52.0                        52.0
+port skew at SS (ps)           49.7                        50.9
+hold buffers                   4,030                       4,030
+placed cells without spares    66,448                      66,449
+SLVT share                     14.98%                      14.98%
+cell area (um2)                9,375.9                     9,376.1
+power (mW)                     137.0                       137.0
+IR drop VDD / VSS              2.48 / 2.78%                2.48 / 2.78%
+=============================  ==========================  ==========================
+
+9. Not checked
 ==============
 
-``make signoff`` has not been started from a checkout of the release commit
-itself; run 14 was moved to it while it ran. The electrical miss is not
-mended. The ECO that adds cells was not run to its end on a 1.1 database.
-TT and shift setup were not compared with the flow's view.
+TT and shift setup were not compared with the flow's view. The ECO's split
+has been run on one net only; a net whose loads lie on both sides of the
+driver is split by distance alone, which was not tried. No probe compared
+the global-route estimate with the extracted slew for nets other than those
+near the limit in run 14. The ECO that adds hold buffers was not run to its
+end on a 1.1 database, because the swaps met the hold target in every run.

@@ -18,40 +18,45 @@ Release 1.0 (commit `3794386`, Lira-OCT Release Notes, section 2) is signed
 off: run 07 gave `SIGNOFF PASS lira_oct: 28 passed`, and `--release` 29
 passed.
 
-Release 1.1 (flow of commit `6801b57`, views added in `b45025f`, Lira-OCT
-Release Notes, section 1) is **not signed off**. It adds 40 groups of spare
-cells for metal-only changes (Lira-OCT Implementation Flow, section 7),
-regroups the scan chains by clock leaf, repairs hold in the flow with 10 ps
-of margin and closes it in the ECO on a view that agrees with sign-off, routes
-signals on M2 to M6 so that the abstract keeps release 1.0's pins and M7
-obstructions, and puts the committed views in `views/` under sign-off. Run 14,
-`make signoff` in a fresh clone (moved to `b45025f` while it ran, release
-notes section 1.5), took 1 h 41 min and gave `SIGNOFF FAIL lira_oct (not
-signed off): 29 passed; failed: electrical`, as run 13 did before it. The
-miss is one net in pipe 0's window, whose 72 loads see 338 to 357 ps of slew
-against 320 ps over 140 um of wire. The views rebuilt equal to the committed
-ones, and every own check and the floorplan check passed.
+Release 1.1 (commit `f882de3`, Lira-OCT Release Notes, section 1) is
+signed off: run 18, `make signoff` at 10 threads in a fresh clone of
+`f882de3` with an empty build folder, took 7,240 s (2 h 1 min) and gave `SIGNOFF PASS
+lira_oct: 30 passed`, and the floorplan check and all nine own checks
+passed. It adds 40 groups of spare cells for metal-only changes (Lira-OCT
+Implementation Flow, section 7), regroups the scan chains by clock leaf,
+repairs hold in the flow with 10 ps of margin and closes it in the ECO on a
+view that agrees with sign-off, routes signals on M2 to M6 so that the
+abstract keeps release 1.0's pins and M7 obstructions, and puts the
+committed views in `views/` under sign-off. The ECO now splits a net that
+is still over the slew limit after its driver swap (one net of pipe 0's
+window, 72 loads, 338 ps against 320 ps in runs 13 and 14), which was the
+one failing check of those runs.
 
 Open items:
 
-- Release 1.1's electrical miss above. A resized driver does not mend it,
-  and an ECO that adds cells needs the router on the routed block, which
-  stops at DRT-1231 on pins of untouched nets. The next step is in the flow,
-  for example a fanout limit in the flow's constraints so that repair splits
-  such nets before routing. A trial to global routing (run 15) split every
-  net over 48 loads for 312 more cells after CTS; the full run that would
-  show the miss gone has not been made.
-- No `make signoff` has been started from a checkout of the release 1.1
-  commit itself (run 14 was moved to it while it ran).
-- The SLVT share is 14.98%, against the 15% of release 1.1.
+- Hold buffers on macro inputs: 2,053 of the 4,030 (run 13's classes), the
+  SRAM clock arriving about 26 ps after the registers that launch into it.
+- The ECO's incremental route passes over the whole die: on run 17, 16,432
+  of 67,180 nets changed capacitance for one new buffer, and the first pass
+  left 3,940 violations that later passes cleared. An ECO that adds more
+  cells may not route clean.
+- A placement change can route a clock net far longer than CTS estimated:
+  a fanout limit of 48 (run 16) did so to one net of pipe 0's `y_clk`
+  tree, and hold at global routing fell to -136.5 ps. The flow has no
+  check for it before hold repair.
+- The SLVT share is 14.98%, just under the 15% of release 1.1.
 - The SRAM views are typical-only fakeram and fakeregfile models, so timing
   and power through the macros are estimates, and the GDS holds the macros
   as empty cells.
 - The two-copy integration check uses abstracts and runs no DRC or LVS on
   the test top.
+- The ECO's setup and hold swap procedures repeat about 35 lines of path
+  walking (`flow/eco/eco_fix.tcl`), and the search for port registers is
+  written twice, in the ECO and in the CTS hook. Merging them changes the
+  ECO stage, so it waits for a release that reruns it.
 
 RTL freeze is at commit `17b9b7f`; release 1.1 changes no RTL. The figures
-below are from run 07 for release 1.0 and from run 14 for release 1.1
+below are from run 07 for release 1.0 and from run 18 for release 1.1
 (sign-off record in `runs/signoff.csv`, renewed for the cell area by run 13);
 the runs and their records are listed in `runs/README.rst`.
 
@@ -81,23 +86,24 @@ views and are estimates for paths through the macros.
 | Power (sign-off workload, TT) | none | 137.1 mW | run 07 sign-off |
 
 
-The targets of release 1.1 are listed in the following table with run 14's
-figures, which equal run 13's.
+The targets of release 1.1 are listed in the following table with run 18's
+figures.
 
 | Release 1.1 target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL on electrical (one net, 357 ps against 320 ps); 29 checks pass | run 14 |
-| Hold buffers | <= 5,000 (1.0: 10,749) | 4,030 | run 14, `make check-cell-count` |
-| Placed cells without spares | <= 67,500 (1.0: 72,948) | 66,448 | run 14, `make check-cell-count` |
-| Hold at FF, func and shift | >= +5 ps | +8.0 ps (SS +22.4, TT +15.7) | run 14 sign-off |
-| Setup at SS, func | >= +20 ps | +24.1 ps (TT +196.2, FF +280.3) | run 14 sign-off |
-| SLVT share | <= 15% | 14.98% | run 14, `make check-slvt` |
-| Spare cells | >= 1% of logic cells, within 25 um | 840 (1.27%), worst 19.97 um | run 14, `make check-spare-grid` |
-| IR drop per rail | <= 3% | VDD 2.48%, VSS 2.78% | run 14 sign-off |
-| Clock slew at TT, port skew at SS | 60 ps, 62.5 ps | 52.0 ps, 49.7 ps | run 14 sign-off |
-| Abstract equal to release 1.0's | pins and M7 obstructions | equal (400 pins, 534 obstructions) | run 14, `make views-compare` |
-| Committed views rebuilt | equal | 4 of 4 | run 14 sign-off |
-| Bench | 666, 999, 8 or better | 666, 999, 8 | run 14 sign-off |
+| Sign-off | SIGNOFF PASS | PASS, 30 checks; worst slew 286.8 ps against 320 ps | run 18 |
+| Hold buffers | <= 5,000 (1.0: 10,749) | 4,030 | run 18, `make check-cell-count` |
+| Placed cells without spares | <= 67,500 (1.0: 72,948) | 66,449 | run 18, `make check-cell-count` |
+| Hold at FF, func and shift | >= +5 ps | +7.1 ps (SS +23.3, TT +16.2) | run 18 sign-off |
+| Setup at SS, func | >= +20 ps | +23.1 ps (TT +196.0, FF +280.1) | run 18 sign-off |
+| SLVT share | <= 15% | 14.98% | run 18, `make check-slvt` |
+| Spare cells | >= 1% of logic cells, within 25 um | 840 (1.27%), worst 19.97 um | run 18, `make check-spare-grid` |
+| IR drop per rail | <= 3% | VDD 2.48%, VSS 2.78% | run 18 sign-off |
+| Clock slew at TT, port skew at SS | 60 ps, 62.5 ps | 52.0 ps, 50.9 ps | run 18 sign-off |
+| Abstract equal to release 1.0's | pins and M7 obstructions | equal (400 pins, 534 obstructions) | run 18, `make views-compare` |
+| Committed views rebuilt | equal | 4 of 4 | run 18 sign-off |
+| Bench | 666, 999, 8 or better | 666, 999, 8 | run 18 sign-off |
+| CI | green within 20 min | @CI@ | `.ci/run` in a fresh clone of `f882de3` |
 
 ## Tools
 
@@ -123,8 +129,8 @@ database's abstract with its two failing placements.
 GDS, the routed-database ECO, the views, the floorplan check, the own checks
 and the whole `signoff run`. It runs at 10 threads (`NUM_CORES`), the count
 at which the committed views were built, because a run repeats exactly only
-at a fixed thread count. Run 14 took 1 h 41 min on a 15-core machine that
-was running another sign-off beside it for part of the time.
+at a fixed thread count. Run 18 took 2 h 1 min on a 15-core machine that
+was running another sign-off and a CI check beside it for part of the time.
 
 ## Views
 
