@@ -44,7 +44,9 @@ Open items:
   a fanout limit of 48 (run 16) did so to one net of pipe 0's `y_clk`
   tree, and hold at global routing fell to -136.5 ps. The flow has no
   check for it before hold repair.
-- The SLVT share is 14.98%, just under the 15% of release 1.1.
+- The SLVT share is 14.98%, just under the 15% of release 1.1, and CI's
+  1,187 s is just under its 20 minutes; with a flow run beside it, CI took
+  1,313 s.
 - The SRAM views are typical-only fakeram and fakeregfile models, so timing
   and power through the macros are estimates, and the GDS holds the macros
   as empty cells.
@@ -103,7 +105,7 @@ figures.
 | Abstract equal to release 1.0's | pins and M7 obstructions | equal (400 pins, 534 obstructions) | run 18, `make views-compare` |
 | Committed views rebuilt | equal | 4 of 4 | run 18 sign-off |
 | Bench | 666, 999, 8 or better | 666, 999, 8 | run 18 sign-off |
-| CI | green within 20 min | @CI@ | `.ci/run` in a fresh clone of `f882de3` |
+| CI | green within 20 min | passed in 1,187 s with the machine otherwise idle (1,313 s at `f882de3` with run 18 beside it) | `.ci/run` in a fresh clone of `8407b92`, empty HOME, `NUM_CORES=4` |
 
 ## Tools
 
