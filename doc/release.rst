@@ -107,6 +107,9 @@ clock nets after a placement change     a fanout limit of 48 (run 16) gave one n
                                         64 um box and -136.5 ps of hold at global
                                         route; no check in the flow looks for it
 SLVT share                              14.98%, just under the 15% of the release
+CI time                                 1,187 s in a fresh clone at ``8407b92`` on an
+                                        otherwise idle machine, against 20 minutes;
+                                        1,313 s at ``f882de3`` with run 18 beside it
 SRAM views                              typical-only fakeram and fakeregfile models;
                                         macro timing and power are estimates, the GDS
                                         holds the macros as empty cells
