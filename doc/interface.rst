@@ -13,7 +13,8 @@ into a 256-bit window bitmap per stream. Every advance of a stream's low-water
 mark (LWM) produces a completion on the south edge, sent against credits. A
 fenced operation is held back until every earlier operation of its stream has
 been acknowledged. A register ring on the north edge, clocked at 100 MHz,
-resets, enables and disables streams and reads the status and error counters.
+resets, enables and disables streams, reads the status and reads and clears
+the error counters.
 
 The block contains two window pipes (parameter ``PIPES`` = 2). Stream ``s`` is
 handled by pipe ``s mod 2`` at local index ``s div 2``. Both pipes work
@@ -450,18 +451,25 @@ Address         Name            Access  Content
 0x01            STREAM_CMD      WO      stream command (section 7.3)
 0x02            RING_ERRORS     RO      [15:0] dropped ring frames, wraps
 0x03            CPL_CREDITS     RO      [7:0] completion credit count
-0x10 + 4p + k   ERR_p_k         RO      error counter ``k`` of pipe ``p`` (section 7.4)
+0x10 + 4p + k   ERR_p_k         WC      error counter ``k`` of pipe ``p`` (section 7.4)
 ==============  ==============  ======  ====================================================
 
-Every other address is unmapped. A write to a read-only register is answered
-with a WRITE response and changes nothing, and a read of ``STREAM_CMD``
-returns zero. ``STATUS`` and ``RING_ERRORS`` are held in the ring domain and
-can be read at any time. The other registers are core registers, reached over
-a 4-phase request and acknowledge crossing that holds address and data stable
-while the request is high. They answer ERROR while the core is in reset or
-initializing. A read of a core register returns its value at one cycle between
-the request and the response, so counters are compared exactly only after
-traffic has stopped.
+Every other address is unmapped. Access WC means that the register reads
+normally and that a write of any data clears it. A write to a read-only
+register (``STATUS``, ``RING_ERRORS`` or ``CPL_CREDITS``) is answered with a
+WRITE response and changes nothing, and a read of ``STREAM_CMD`` returns zero.
+
+``STATUS`` and ``RING_ERRORS`` are held in the ring domain and can be read at
+any time. The other registers are core registers, reached over a 4-phase
+request and acknowledge crossing that holds address and data stable while the
+request is high. Reads of ``CPL_CREDITS`` and of the error counters cross, and
+so do two kinds of write: a ``STREAM_CMD`` write with a defined opcode (section
+7.3) and a write to an error counter, which clears it (section 7.4). Every
+other access is answered by the ring node without reaching the core. While the
+core is in reset or initializing, every core-register access, a clear included,
+is answered with ERROR and has no effect. A read of a core register returns its
+value at one cycle between the request and the response, so counters are
+compared exactly only after traffic has stopped.
 
 7.2 STATUS
 ----------
@@ -501,10 +509,10 @@ answered with ERROR and do nothing. Section 8 describes the commands.
 7.4 Error counters
 ------------------
 
-Each pipe has four 32-bit error counters, which wrap and are cleared by a core
-reset. Their events are listed in the following table, in which ``p`` is the
-pipe of the stream (stream mod 2). Each event counts one in exactly one
-counter.
+Each pipe has four 32-bit error counters, which wrap. They are cleared by a
+core reset and, one at a time, by a write. The events are listed in the
+following table, in which ``p`` is the pipe of the stream (stream mod 2). Each
+event counts one in exactly one counter.
 
 ===  ============  =======  ======================================================================
 k    Name          Pipe 0   Event
@@ -516,6 +524,31 @@ k    Name          Pipe 0   Event
 ===  ============  =======  ======================================================================
 
 The counters of pipe 1 are at 0x14 to 0x17.
+
+A write to ``ERR_p_k`` clears that one counter, whatever its data, and leaves
+the other seven unchanged. The clear is made in one ``clk_core`` cycle, the
+first after the core has taken the request, and the core acknowledges the
+request at the end of that cycle. The WRITE response is sent only after the
+acknowledge, so the counter has been cleared before the response leaves the
+node. An event of the same counter in the cycle of the clear is lost, because
+the clear wins, and events in later cycles count from zero. A read requested
+after the WRITE response therefore returns the number of events counted since
+the clear. A clear does not wait for a stream command that is still busy.
+
+The data of a clear is never taken as a stream command. For example, a write
+of 0x0001_0005 to ``ERR_1_1`` clears that counter and nothing else. Stream 5
+is not reset, no ABORT completion is produced and ``cmd busy`` is not set,
+although the same data written to ``STREAM_CMD`` would reset stream 5.
+
+A ring reset during a clear ends the access as it ends any other core access
+(section 9.3), and the next access after the reset is answered normally. The
+counter is left unchanged when the core sees the ring reset in or before the
+cycle of the clear, and is cleared when the core sees it later. The ring
+master cannot tell the two cases apart, so it reads the counter after the
+reset or repeats the write.
+
+In release 1.1 the error counters are read-only and are cleared only by a core
+reset.
 
 8. Stream commands
 ==================
@@ -613,9 +646,9 @@ already taken is cleared by the reset.
 
 During a ring reset the core keeps handling traffic. A stream command that the
 core has already taken is carried out, and one that it has not yet taken is
-abandoned. No response is sent for a request that the reset interrupts, so the
-ring master reads ``STATUS`` after the reset and repeats the request if
-needed.
+abandoned. The outcome of an error-counter clear is given in section 7.4. No
+response is sent for a request that the reset interrupts, so the ring master
+reads ``STATUS`` after the reset and repeats the request if needed.
 
 9.4 Minimum reset length
 ------------------------
@@ -742,6 +775,9 @@ Two ring requests
 
 A ring request and a reset
    See section 9.3.
+
+An error-counter clear and an event of the same counter
+   See section 7.4.
 
 11. Performance
 ===============

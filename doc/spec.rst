@@ -166,10 +166,27 @@ register.
 
 The ring side of ``lira_ring_node`` runs on ``clk_ring``. It forwards frames
 through two registers, parses requests for its own node, and holds
-``STATUS`` and ``RING_ERRORS``. Accesses to core registers and stream commands
-cross to ``clk_core`` over a 4-phase request and acknowledge crossing. The
-error counters count in ``clk_core`` inside each pipe, because two pipes can
-raise about 5.3 events per ring cycle.
+``STATUS`` and ``RING_ERRORS``. Reads of ``CPL_CREDITS`` and of the error
+counters, stream commands and writes to the error counters cross to
+``clk_core`` over a 4-phase request and acknowledge crossing. Every other
+access is answered on the ring side. The error counters count in ``clk_core``
+inside each pipe, because two pipes can raise about 5.3 events per ring cycle.
+
+The core side of the crossing, ``lira_ring_core_port``, registers a crossed
+request and decodes it in the next cycle. A stream command is then offered to
+the pipes that it names. A write to an error counter is never offered as a
+command, whatever its data. In the decode cycle it raises a one-cycle clear to
+the counter that its address names, unless the synchronized ring reset is high,
+and it is then acknowledged like a read. The window applies the clear after the
+increments of the same cycle, so the clear wins over an event in that cycle.
+The behaviour seen on the ring is given in the Lira-OCT Interface
+Specification, section 7.4.
+
+The clear by write was added in release 1.2 as a metal-only change on the
+spare cells of release 1.1. Its RTL change is kept as the patch
+``eco/error_clear_rtl.patch``, which the build applies to a copy of ``rtl/``.
+The release 1.1 RTL and scripts are left as they are, so that the base layout
+still rebuilds.
 
 3. Memories
 ===========
