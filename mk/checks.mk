@@ -18,6 +18,7 @@ CHECKS_FINAL_GDS ?= $(CHECKS_RESULTS)/6_final.gds
 CHECKS_FINAL_V   ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_START_ODB ?= $(CHECKS_RESULTS)/3_3_place_gp.odb
 CHECKS_CHAINS    ?= $(CHECKS_REPORTS)/scan_chains.txt
+CHECKS_USED_SPARES ?=
 CHECKS_FLOORPLAN ?= $(CHECKS_ROOT)/flow/floorplan.mk
 CHECKS_LAYER_MAP ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 CHECKS_TECH_LEF  ?= $(CHECKS_ROOT)/build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef
@@ -68,7 +69,8 @@ check-reset-x:
 	python3 $(CHECKS_SCRIPTS)/reset_x.py $(CHECKS_RTL) $(CHECKS_MODELS) --work $(CHECKS_WORK)/reset_x
 
 check-spare-grid:
-	python3 $(CHECKS_SCRIPTS)/spare_grid.py $(CHECKS_FINAL_ODB)
+	python3 $(CHECKS_SCRIPTS)/spare_grid.py $(CHECKS_FINAL_ODB) \
+	  $(if $(strip $(CHECKS_USED_SPARES)),--used $(CHECKS_USED_SPARES))
 
 # -----------------------------------------------------------------------------
 # All of them

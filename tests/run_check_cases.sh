@@ -132,6 +132,19 @@ run_case fail spare_placed      python3 "$CHECKS/spare_grid.py" "$WORK/spare_pla
 run_case fail spare_crowded     python3 "$CHECKS/spare_grid.py" "$WORK/spare_crowded.def" "${SPARE_LEFS[@]}"
 run_case fail spare_missing     python3 "$CHECKS/spare_grid.py" "$WORK/no_such_database.odb"
 
+# Spare cells used by a metal-only change
+run_case pass spare_used        python3 "$CHECKS/spare_grid.py" "$WORK/spare_used.def" "${SPARE_LEFS[@]}" \
+  --used "$WORK/spare_used.tcl"
+run_case fail spare_used_unlisted python3 "$CHECKS/spare_grid.py" "$WORK/spare_used.def" "${SPARE_LEFS[@]}"
+run_case fail spare_used_idle   python3 "$CHECKS/spare_grid.py" "$WORK/spare_used.def" "${SPARE_LEFS[@]}" \
+  --used "$WORK/spare_used_idle.tcl"
+run_case fail spare_used_partial python3 "$CHECKS/spare_grid.py" "$WORK/spare_used.def" "${SPARE_LEFS[@]}" \
+  --used "$WORK/spare_used_partial.tcl"
+run_case fail spare_used_stranger python3 "$CHECKS/spare_grid.py" "$WORK/spare_used.def" "${SPARE_LEFS[@]}" \
+  --used "$WORK/spare_used_stranger.tcl"
+run_case fail spare_used_no_patch python3 "$CHECKS/spare_grid.py" "$WORK/spare_used.def" "${SPARE_LEFS[@]}" \
+  --used "$WORK/no_such_patch.tcl"
+
 if [ "$failures" -ne 0 ]; then
   echo "run_check_cases: $failures cases did not behave as expected"
   exit 1

@@ -16,6 +16,16 @@ GROUP_ROWS = 4
 LOGIC_PITCH = 1.08
 UNITS = 1000
 
+# Spares taken in the used case. The AOI21 serves as a NOR2 with A2 moved to
+# the high tie net, and the buffer is the only one of its group.
+USED_GATES = (
+    ("spare_g1_1_aoi21", "eco_nor", (("A1", "eco_in_a"), ("A2", "spare_g1_1_high"), ("B", "eco_in_b")),
+     "NOR2", "case gate, A2 tied high"),
+    ("spare_g2_0_buf", "eco_buffered", (("A", "eco_in_c"),), "BUF", "case buffer"),
+)
+IDLE_GATE = ("spare_g3_2_nand2a", "eco_idle", (("A", "eco_in_a"), ("B", "eco_in_b")), "NAND2", "never wired")
+STRANGER_GATE = ("u_logic_6", "eco_stranger", (("A", "eco_in_a"),), "INV", "a logic cell")
+
 
 def read_group(script):
     """Instance name, master and tie net of every cell in the insertion script's table."""
@@ -115,6 +125,21 @@ def write_def(path, group, pins, widths, variant):
     components.append("- u_clock_driver BUFx2_ASAP7_75t_R + PLACED ( 54000 35100 ) N ;")
     nets["clk_core"].append(("u_clock_driver", "Y"))
 
+    # Metal-only change on two spares
+    if variant == "used":
+        for spare, output, connections, _, _ in USED_GATES:
+            group = spare.rsplit("_", 1)[0]
+            for tie in ("low", "high"):
+                nets[f"{group}_{tie}"] = [(inst, pin) for inst, pin in nets[f"{group}_{tie}"] if inst != spare]
+            for pin, net in connections:
+                nets.setdefault(net, []).append((spare, pin))
+            nets[output] = [(spare, "Y")]
+        nets["eco_in_a"].insert(0, ("u_logic_3", "Y"))
+        nets["eco_in_b"].insert(0, ("u_logic_4", "Y"))
+        nets["eco_in_c"].insert(0, ("u_logic_7", "Y"))
+        nets["eco_nor"].append(("u_logic_5", "A"))
+        nets["eco_buffered"].append(("u_logic_8", "A"))
+
     # Wiring faults
     if variant == "wired":
         nets["u_logic_net"] = [("spare_g1_1_nand2a", "Y"), ("u_logic_5", "A")]
@@ -137,6 +162,16 @@ def write_def(path, group, pins, widths, variant):
     return len(components)
 
 
+def write_patch(path, gates):
+    """An eco_gates list in the form of the metal-only change's patch file."""
+    lines = ["set eco_gates {"]
+    for spare, output, connections, function, label in gates:
+        pins = " ".join(f"{{{pin} {{{net}}}}}" for pin, net in connections)
+        lines.append(f"    {{{{{spare}}} {{{output}}} {{{pins}}} {function} {{{label}}}}}")
+    lines.append("}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
@@ -148,6 +183,17 @@ if __name__ == "__main__":
     group = read_group(args.groups)
     masters = {master for _, master, _ in group} | {"INVx1_ASAP7_75t_R", "BUFx2_ASAP7_75t_R"}
     pins, widths = read_pins(args.lef, masters)
-    for variant in ("good", "dropped", "slvt", "mixed", "wired", "placed", "crowded"):
+    for variant in ("good", "dropped", "slvt", "mixed", "wired", "placed", "crowded", "used"):
         count = write_def(folder / f"spare_{variant}.def", group, pins, widths, variant)
         print(f"spare_{variant}.def: {count} components")
+
+    # Patch files for spare_used.def
+    patches = {
+        "used": USED_GATES,
+        "used_idle": USED_GATES + (IDLE_GATE,),
+        "used_partial": USED_GATES[:1],
+        "used_stranger": USED_GATES + (STRANGER_GATE,),
+    }
+    for name, gates in patches.items():
+        write_patch(folder / f"spare_{name}.tcl", gates)
+        print(f"spare_{name}.tcl: {', '.join(gate[0] for gate in gates)}")
