@@ -5,9 +5,12 @@
 #
 # usage: $PYTHON_EXE scripts/layout_picture.py units LAYOUT.odb|LISTING OUT.png [--width PX]
 #        $PYTHON_EXE scripts/layout_picture.py routing LAYOUT.gds OUT.png [--width PX]
-#        openroad -python scripts/layout_picture.py dump LAYOUT.odb LISTING
+#        $PYTHON_EXE scripts/layout_picture.py change BASE.odb|LISTING CHANGED.odb|LISTING PATCH.tcl OUT.png
+#            [--width PX] [--window X0 Y0 X1 Y1]
+#        openroad -python scripts/layout_picture.py dump LAYOUT.odb LISTING [--routing]
 
 import argparse
+import math
 import os
 import re
 import shutil
@@ -34,6 +37,17 @@ ROUTING_LAYERS = [("M1", 19, 0xc8c8c8), ("M2", 20, 0xa0a0a0), ("M3", 30, 0x9090f
 
 LABEL_SIZE = 2.6
 
+FAINT_MACRO_FILL = 0xf0f0f0
+FAINT_MACRO_FRAME = 0xc0c0c0
+FAINT_SPARE = 0xf2c4a4
+USED_SPARE = 0xd55e00
+NEW_NET = 0x0060c0
+REROUTED_NET = 0x009e73
+NEW_NET_PREFIX = "eco_clear_"
+ZOOM_SIZE = 1.5
+ZOOM_MARGIN = 5.0
+PANEL_GAP = 12.0
+
 
 def fail(message, tool="layout_picture"):
     print(f"{tool}: {message}", file=sys.stderr, flush=True)
@@ -41,10 +55,10 @@ def fail(message, tool="layout_picture"):
 
 
 # -----------------------------------------------------------------------------
-# Instance dump, run under openroad -python
+# Layout dump, run under openroad -python
 # -----------------------------------------------------------------------------
 
-def dump(database, target):
+def dump(database, target, routing=False):
     import odb
 
     db = odb.dbDatabase.create()
@@ -59,6 +73,29 @@ def dump(database, target):
     def microns(box):
         return " ".join(f"{value / scale:.4f}" for value in
                         (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+    def corners(shape):
+        return ",".join(f"{value / scale:.4f}".rstrip("0").rstrip(".") for value in
+                        (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+
+    # Shapes of a net's wire, sorted so that two databases compare as text
+    def wire_shapes(wire):
+        shapes = []
+        if wire is None:
+            return shapes
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                shape = piece.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    shapes.append(f"{via.getName()}:{corners(shape)}")
+                else:
+                    shapes.append(f"{piece.layer.getName()}:{corners(shape)}")
+        return sorted(shapes)
 
     physical = 0
     with open(target, "w") as out:
@@ -77,16 +114,33 @@ def dump(database, target):
                 fail(f"instance {name} is not placed")
             out.write(f"{kind} {name} {master.getName()} {microns(inst.getBBox())}\n")
         out.write(f"physical {physical}\n")
+
+        # Signal and clock wires
+        if routing:
+            count = 0
+            for net in block.getNets():
+                if net.getSigType() in ("POWER", "GROUND"):
+                    continue
+                name = net.getName().replace("\\", "")
+                if re.search(r"\s", name):
+                    fail(f"net name with white space: {name}")
+                out.write(" ".join(["net", name] + wire_shapes(net.getWire())) + "\n")
+                count += 1
+            out.write(f"nets {count}\n")
         out.write("end\n")
 
 
-def read_dump(path):
+def read_dump(path, routing=False):
+    """Die, macros, cells and physical count of a listing, and with routing
+    also the wire shapes of each net as one string."""
     die = None
     macros, cells = [], []
     physical = None
+    nets, net_count = {}, None
     ended = False
     number = r"-?\d+(?:\.\d+)?"
     box = re.compile(rf"{number} {number} {number} {number}")
+    net_line = re.compile(rf"net (\S+)((?: [^\s:]+:{number},{number},{number},{number})*)")
     with open(path) as lines:
         for count, line in enumerate(lines, 1):
             fields = line.split()
@@ -103,28 +157,40 @@ def read_dump(path):
                 (macros if fields[0] == "macro" else cells).append(entry)
             elif len(fields) == 2 and fields[0] == "physical" and fields[1].isdigit():
                 physical = int(fields[1])
+            elif fields[0] == "net" and (match := net_line.fullmatch(line.rstrip("\n"))):
+                if match.group(1) in nets:
+                    fail(f"{path}:{count}: net {match.group(1)} listed twice")
+                nets[match.group(1)] = match.group(2).lstrip()
+            elif len(fields) == 2 and fields[0] == "nets" and fields[1].isdigit():
+                net_count = int(fields[1])
             else:
-                fail(f"{path}:{count}: unparsed line: {line.rstrip()}")
+                fail(f"{path}:{count}: unparsed line: {line.rstrip()[:200]}")
     if not ended or die is None or physical is None:
         fail(f"{path} is incomplete, with no die, physical or end line")
     if not cells:
         fail(f"{path} lists no standard cell")
-    return die, macros, cells, physical
+    if net_count is not None and net_count != len(nets):
+        fail(f"{path} lists {len(nets)} nets where its nets line gives {net_count}")
+    if not routing:
+        return die, macros, cells, physical
+    if net_count is None:
+        fail(f"{path} holds no routing; dump it with --routing")
+    return die, macros, cells, physical, nets
 
 
-def list_instances(database):
+def list_instances(database, routing=False):
     """Instances of an .odb, or of a listing that the dump mode wrote earlier."""
     if not os.path.isfile(database):
         fail(f"missing database {database}")
     if not database.endswith(".odb"):
-        return read_dump(database)
+        return read_dump(database, routing)
     openroad = shutil.which("openroad")
     if not openroad:
         fail("openroad is not on PATH")
     with tempfile.TemporaryDirectory(prefix="layout_picture.") as scratch:
         listing = os.path.join(scratch, "instances.txt")
         command = [openroad, "-python", "-no_splash", "-no_init", "-threads", "2", "-exit",
-                   os.path.abspath(__file__), "dump", database, listing]
+                   os.path.abspath(__file__), "dump", database, listing] + ["--routing"] * routing
         try:
             result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
         except subprocess.TimeoutExpired:
@@ -136,7 +202,7 @@ def list_instances(database):
             messages = [line.strip() for line in output if line.strip() and not noise.match(line)]
             fail(f"instance dump of {database} failed with exit {result.returncode}: "
                  + " / ".join(messages[-3:]))
-        return read_dump(listing)
+        return read_dump(listing, routing)
 
 
 # -----------------------------------------------------------------------------
@@ -172,6 +238,76 @@ def macro_label(name, tool="layout_picture"):
             fail(f"no label can be formed for macro {name}", tool)
         words.append(units[-1][2:].removesuffix("_buf"))
     return " ".join(words)
+
+
+def closing_brace(string, start):
+    """Index of the brace that closes the one at start."""
+    depth = 0
+    index = start
+    while index < len(string):
+        char = string[index]
+        if char == "\\":
+            index += 1
+        elif char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+        index += 1
+    raise ValueError("unbalanced braces")
+
+
+def tcl_list(string):
+    """Elements of a Tcl list, braced ones without their braces."""
+    elements = []
+    index = 0
+    while True:
+        while index < len(string) and string[index].isspace():
+            index += 1
+        if index == len(string):
+            return elements
+        if string[index] == '"':
+            raise ValueError("quoted list element")
+        if string[index] == "{":
+            end = closing_brace(string, index)
+            elements.append(string[index + 1:end])
+            index = end + 1
+            if index < len(string) and not string[index].isspace():
+                raise ValueError(f"text after a closing brace: {string[index:index + 40]}")
+        else:
+            start = index
+            while index < len(string) and not string[index].isspace():
+                index += 2 if string[index] == "\\" else 1
+            elements.append(string[start:index])
+
+
+def read_patch(path):
+    """Spare cells of the eco_gates list in a metal patch, and the nets they drive."""
+    if not os.path.isfile(path):
+        fail(f"missing patch {path}")
+    with open(path) as source:
+        script = source.read()
+    start = re.search(r"^set eco_gates \{", script, re.M)
+    if not start:
+        fail(f"{path} has no eco_gates list")
+    try:
+        body = script[start.end():closing_brace(script, start.end() - 1)]
+        entries = [tcl_list(entry) for entry in tcl_list(body)]
+    except ValueError as error:
+        fail(f"{path}: eco_gates: {error}")
+    spares, outputs = [], []
+    for entry in entries:
+        if len(entry) < 2 or not spare_group(entry[0]):
+            fail(f"{path}: eco_gates entry does not begin with a spare cell: {' '.join(entry)[:80]}")
+        spares.append(entry[0].replace("\\", ""))
+        outputs.append(entry[1].replace("\\", ""))
+    if not spares:
+        fail(f"{path}: eco_gates is empty")
+    repeated = sorted({name for name in spares if spares.count(name) > 1})
+    if repeated:
+        fail(f"{path}: eco_gates uses a spare cell twice: {', '.join(repeated)}")
+    return spares, outputs
 
 
 def macro_labels(names, tool="layout_picture"):
@@ -414,6 +550,166 @@ def draw_routing(source, target, width):
     print("layout_picture: {} {} x {}".format(target, *sheet.render(target, width, frame_box)))
 
 
+# -----------------------------------------------------------------------------
+# Metal-only change
+# -----------------------------------------------------------------------------
+
+def shape_regions(shapes):
+    """Wire shapes of one net as a region per layer or via."""
+    import klayout.db as db
+
+    regions = {}
+    for token in shapes.split():
+        name, corners = token.split(":")
+        box = db.DBox(*(float(value) for value in corners.split(",")))
+        regions.setdefault(name, db.Region()).insert(box.to_itype(0.0001))
+    return regions
+
+
+def same_geometry(first, second):
+    first, second = shape_regions(first), shape_regions(second)
+    return first.keys() == second.keys() and all((first[name] ^ second[name]).is_empty() for name in first)
+
+
+def segments(shapes):
+    metals = {name for name, _, _ in ROUTING_LAYERS}
+    for token in shapes.split():
+        name, corners = token.split(":")
+        if name in metals:
+            yield tuple(float(value) for value in corners.split(","))
+
+
+def draw_change(base, changed, patch, target, width, window=None):
+    import klayout.db as db
+
+    used, outputs = read_patch(patch)
+    base_die, _, _, _, base_nets = list_instances(base, routing=True)
+    die, macros, cells, _, changed_nets = list_instances(changed, routing=True)
+    if base_die != die:
+        fail(f"die areas differ between {base} and {changed}")
+
+    # Patch against the changed database
+    spares = {name: box for name, _, box in cells if spare_group(name)}
+    missing = [name for name in used if name not in spares]
+    if missing:
+        fail(f"{changed} has no spare cell {', '.join(missing[:5])} that the patch uses")
+    missing = [name for name in outputs if name not in changed_nets]
+    if missing:
+        fail(f"{changed} lacks the patch's nets {', '.join(missing[:5])}, so it is not the patched database")
+    early = sorted(name for name in base_nets if name.startswith(NEW_NET_PREFIX))
+    if early:
+        fail(f"{base} already holds {NEW_NET_PREFIX}* nets such as {early[0]}")
+
+    # Nets whose routing differs
+    new_nets = sorted(name for name in changed_nets if name.startswith(NEW_NET_PREFIX))
+    differ = sorted(name for name in base_nets.keys() | changed_nets.keys()
+                    if not name.startswith(NEW_NET_PREFIX) and base_nets.get(name) != changed_nets.get(name))
+    rerouted = [name for name in differ
+                if not same_geometry(base_nets.get(name, ""), changed_nets.get(name, ""))]
+
+    # Zoom window around the used spares and new wires unless given
+    die_box = db.DBox(*die)
+    if window is None:
+        marks = [db.DBox(*spares[name]) for name in used]
+        marks += [db.DBox(*box) for name in new_nets for box in segments(changed_nets[name])]
+        window = db.DBox()
+        for box in marks:
+            window += box
+        window = window.enlarged(ZOOM_MARGIN, ZOOM_MARGIN)
+        window = db.DBox(math.floor(window.left), math.floor(window.bottom),
+                         math.ceil(window.right), math.ceil(window.top))
+    else:
+        window = db.DBox(*window)
+    window &= die_box
+    if window.empty() or window.area() == 0:
+        fail("the zoom window lies outside the die")
+
+    # Zoom panel to the right of the die, top edges aligned
+    scale = ZOOM_SIZE * min(die_box.height() / window.height(), die_box.width() / window.width())
+    origin = db.DVector(die_box.right + PANEL_GAP, die_box.top - scale * window.height())
+    zoom = db.DCplxTrans(scale, 0, False, origin) * db.DCplxTrans(db.DVector(-window.left, -window.bottom))
+    zoom_box = window.transformed(zoom)
+
+    def place(shapes, box):
+        box = db.DBox(*box)
+        shapes.insert(box)
+        clipped = box & window
+        if not clipped.empty() and clipped.area() > 0:
+            shapes.insert(clipped.transformed(zoom))
+
+    sheet = Sheet()
+    macro_body = sheet.layer(FAINT_MACRO_FILL)
+    macro_frame = sheet.layer(FAINT_MACRO_FRAME, pattern=1)
+    for _, _, box in macros:
+        place(macro_body, box)
+        place(macro_frame, box)
+    spare_cells = sheet.layer(FAINT_SPARE)
+    for box in spares.values():
+        place(spare_cells, box)
+
+    # Wires as routed in the changed database, vias left out
+    rerouted_wires = sheet.layer(REROUTED_NET)
+    for name in rerouted:
+        for box in segments(changed_nets.get(name) or base_nets.get(name, "")):
+            place(rerouted_wires, box)
+    new_wires = sheet.layer(NEW_NET, width=2)
+    for name in new_nets:
+        for box in segments(changed_nets[name]):
+            place(new_wires, box)
+    used_cells = sheet.layer(USED_SPARE, width=3)
+    for name in used:
+        place(used_cells, spares[name])
+
+    outline = sheet.layer(INK, pattern=1, width=2)
+    outline.insert(die_box)
+    outline.insert(zoom_box)
+    sheet.layer(INK, pattern=1).insert(window)
+    backdrop = sheet.layer(0xffffff)
+    ink = sheet.layer(INK)
+
+    # Used spare groups named in the zoom panel, each on a white patch
+    groups = {}
+    for name in used:
+        groups.setdefault(spare_group(name), []).append(name)
+    for group, members in groups.items():
+        extent = db.DBox()
+        for name, box in spares.items():
+            if spare_group(name) == group:
+                extent += db.DBox(*box)
+        if window.contains(extent.center()):
+            label = f"g{group[0]}_{group[1]}, {len(members)} used"
+            size = 0.8 * LABEL_SIZE
+            centre = db.DPoint(extent.transformed(zoom).center().x, extent.transformed(zoom).bottom - 2.5)
+            half = db.DVector(0.5 * text_width(label, size) + 0.5, 0.7 * size)
+            backdrop.insert(db.DBox(centre - half, centre + half))
+            ink.insert(text(label, centre.x, centre.y, size))
+
+    # Title, captions and legend
+    names = [os.path.splitext(os.path.basename(path))[0] for path in (base, changed)]
+    title = (f"{names[0]} to {names[1]}: {len(used)} used spare cells, "
+             f"{len(new_nets)} new nets, {len(rerouted)} other rerouted nets")
+    ink.insert(text(title, die_box.left, die_box.top + 11.0, 1.3 * LABEL_SIZE, align="left"))
+    ink.insert(text(f"die {die_box.width():g} x {die_box.height():g} um", die_box.left, die_box.top + 4.0,
+                    LABEL_SIZE, align="left"))
+    caption = (f"x {window.left:g} to {window.right:g} um, y {window.bottom:g} to {window.top:g} um, "
+               f"magnified {scale:.1f} times")
+    ink.insert(text(caption, zoom_box.left, zoom_box.top + 4.0, LABEL_SIZE, align="left"))
+    entries = [([macro_body, macro_frame], f"macro, {len(macros)}"),
+               ([spare_cells], f"spare cell, {len(spares):,}"),
+               ([used_cells], f"used spare cell, {len(used)}"),
+               ([new_wires], f"new net ({NEW_NET_PREFIX}*), {len(new_nets)}"),
+               ([rerouted_wires], f"other rerouted net, {len(rerouted)}")]
+    row = draw_legend(sheet, entries, die_box.left, die_box.right, die_box.bottom - 5.0)
+    note = f"wires as routed in {names[1]}, vias not drawn"
+    ink.insert(text(note, die_box.left, row - 4.5, 0.8 * LABEL_SIZE, align="left"))
+
+    print(f"layout_picture: {len(used)} used spare cells, {len(new_nets)} new nets, {len(rerouted)} other "
+          f"rerouted nets, {len(differ) - len(rerouted)} more differ only in how their shapes are split")
+    frame_box = db.DBox(die_box.left - 2.0, min(row - 7.5, zoom_box.bottom - 2.0),
+                        zoom_box.right + 2.0, die_box.top + 15.0)
+    print("layout_picture: {} {} x {}".format(target, *sheet.render(target, width, frame_box)))
+
+
 def main():
     parser = argparse.ArgumentParser(prog="layout_picture.py")
     modes = parser.add_subparsers(dest="mode", required=True)
@@ -425,15 +721,27 @@ def main():
     routing.add_argument("layout")
     routing.add_argument("target")
     routing.add_argument("--width", type=int, default=1200)
-    listing = modes.add_parser("dump", help="instance listing, run under openroad -python")
+    change = modes.add_parser("change", help="spare cells and nets of a metal-only change")
+    change.add_argument("base")
+    change.add_argument("changed")
+    change.add_argument("patch")
+    change.add_argument("target")
+    change.add_argument("--width", type=int, default=1800)
+    change.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"))
+    listing = modes.add_parser("dump", help="instance and wire listing, run under openroad -python")
     listing.add_argument("database")
     listing.add_argument("target")
+    listing.add_argument("--routing", action="store_true", help="add the wire shapes of every signal net")
     args = parser.parse_args()
 
     if args.mode == "dump":
-        dump(args.database, args.target)
+        dump(args.database, args.target, args.routing)
     elif args.mode == "units":
         draw_units(args.database, args.target, args.width)
+    elif args.mode == "change":
+        if args.window and (args.window[0] >= args.window[2] or args.window[1] >= args.window[3]):
+            fail("the window needs X0 < X1 and Y0 < Y1")
+        draw_change(args.base, args.changed, args.patch, args.target, args.width, args.window)
     else:
         draw_routing(args.layout, args.target, args.width)
 
