@@ -138,9 +138,17 @@ eco: final
 	$(call stage,eco,final,flow/eco/eco_fix.tcl,$(ECO_COMMAND))
 
 # -----------------------------------------------------------------------------
+# Release 1.2: error-counter clear on the metal layers
+# -----------------------------------------------------------------------------
+
+include eco/eco.mk
+
+# -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
 
+# The views and the own checks read the metal-only change of release 1.2
+VIEWS_RESULTS := $(METAL_RESULTS)
 -include mk/views.mk
 
 # -----------------------------------------------------------------------------
@@ -150,8 +158,8 @@ eco: final
 model:
 	$(MAKE) -C model/murphi
 
-bench:
-	signoff run $(SIGNOFF) --only lock,design,bench
+bench: eco-rtl
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench
 
 check-floorplan:
 	LIRA_ROOT=$(ROOT) LIRA_ODB=$(ORFS_RESULTS)/3_place.odb \
@@ -168,8 +176,8 @@ check-floorplan-bad:
 early: place
 	signoff run $(SIGNOFF) --early $(ORFS_RESULTS)/3_place.odb --out $(BUILD_DIR)/signoff_early
 
-mutants:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_mutants
+mutants: eco-rtl
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_mutants
 
 check-cases:
 	bash tests/run_check_cases.sh
@@ -185,27 +193,35 @@ ci-integration: place
 	$(MAKE) --no-print-directory views-compare views-envelope-bad integration-check integration-check-bad \
 	  VIEWS=$(BUILD_DIR)/ci_views VIEWS_ODB=$(ORFS_RESULTS)/3_place.odb
 
-ci: mutants check-cases ci-flow early ci-integration
+# The flow's own checks (ci-flow, early, ci-integration) run in make signoff
+# on the base that it rebuilds, since release 1.2 changes no flow script.
+ci: mutants check-cases
 
 # Own sign-off scripts, on the database that sign-off reads
 CHECKS_RESULTS   := $(ORFS_RESULTS)
 CHECKS_REPORTS   := $(BUILD_DIR)/orfs/reports/asap7/lira_oct/base
-CHECKS_FINAL_ODB := $(ECO_RESULTS)/6_final.odb
-CHECKS_FINAL_GDS := $(ECO_RESULTS)/6_final.gds
-CHECKS_FINAL_V   := $(ECO_RESULTS)/6_final.v
+CHECKS_FINAL_ODB := $(METAL_RESULTS)/6_final.odb
+CHECKS_FINAL_GDS := $(METAL_RESULTS)/6_final.gds
+CHECKS_FINAL_V   := $(METAL_RESULTS)/6_final.v
+CHECKS_RTL        = $(addprefix $(ROOT)/,$(ECO_RTL))
+CHECKS_USED_SPARES = $(METAL_DIR)/patch.tcl
 include mk/checks.mk
 
-# The whole flow from a clean build, the ECO included, then the project's
-# checks and sign-off. Each step runs even when an earlier check fails, and
-# the target fails if any of them did.
+# The whole flow from a clean build: the base up to its ECO, its digest
+# against release 1.1's, the metal-only change, then the project's checks and
+# sign-off. Each step after the change runs even when an earlier check fails,
+# and the target fails if any of them did.
 signoff:
 	rm -rf $(BUILD_DIR) $(VIEWS)
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-synth metal-eco
 	status=0; \
 	$(MAKE) --no-print-directory -k views views-compare || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k base-digest-bad metal-eco-bad || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan-bad early ci-integration || status=1; \
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
 
 clean:

@@ -436,3 +436,79 @@ its hold buffers cost. The cases are given in the following table.
        estimate after global routing, so another placement change can bring
        the same failure back; it shows only as hold at global route.
      - runs 15 and 16
+
+5. Release 1.2
+==============
+
+The error-counter clear of release 1.2 was worked through as cases before it
+was mapped onto release 1.1's spare cells. The cases are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Every write that crossed to the core was taken as a stream command,
+       so a clear with the data 0x0001_0005 would reset stream 5.
+     - high
+     - The core port's decode takes a write to an error counter as a clear
+       and acknowledges it like a read. The command branch needs the write
+       flag and an address outside 0x10 to 0x17.
+     - ``clear_with_command_data`` (``test=errors``), equiv and gatesim
+   * - C2
+     - An event of a counter in the cycle of its clear could be counted on
+       top of the zero.
+     - medium
+     - The clear drives the counter's reset pin, which forces the next state
+       to zero whatever the event does, so the clear wins.
+     - ``clear_sweep`` (``test=errors``, the same-cycle case met twice a
+       pipe), ``eco/derive_patch.py`` check
+   * - C3
+     - A clear during core reset or initialization could reach a counter
+       that the initialization is about to clear, or be lost silently.
+     - medium
+     - The ring node lets a clear cross only with the synchronized core
+       ready, as for every core register, and answers ERROR otherwise.
+     - ``refused_write`` (``test=core_reset``)
+   * - C4
+     - A ring reset during a clear could leave the crossing half-way or the
+       counter cleared without a response.
+     - medium
+     - The clear follows the crossing of any other core access. It is
+       skipped when the core sees the ring reset in its decode cycle, and the
+       master repeats the write or reads the counter after the reset. The
+       bench cannot reach the decode-cycle case (Verification Plan, section
+       5), so only equivalence covers that term.
+     - ``ring_reset_during_clear`` (``test=ring_reset``), equiv and rtl
+   * - C5
+     - A rebuilt base that differs from release 1.1 in any cell, wire or
+       via would turn the metal-only change into a new layout.
+     - high
+     - ``make base-digest`` compares a content digest of the rebuilt base
+       with the one recorded from a clean build of release 1.1, and stops
+       the change on any difference. A copy with one cell moved fails it.
+     - runs 19, 22 and 23, ``make base-digest-bad``
+   * - C6
+     - The change could add, move, resize or swap the flavour of a cell, or
+       touch V6 and M7, which the NIC's top relies on.
+     - high
+     - The change only connects spare cells and existing pins.
+       ``eco/metal_eco.tcl`` stops when any cell differs from the base, and
+       sign-off's frozen check keeps the base layers, placement, clock tree,
+       pins and outline and the layers V6 and M7.
+     - sign-off frozen, runs 20 to 23
+   * - C7
+     - The first mapping (run 20) put four strobes in spare groups 30 to
+       44 um from their drivers, and one pipe's decode net read 336 ps of
+       slew at SS against 320 ps.
+     - medium
+     - Drivers are mapped first, strobes beside them within 24 um, the pipe
+       decode nets on x2 OR cells, and counters take AND-type drivers when
+       the near groups run out of NOR-type cells.
+     - runs 20 and 21, sign-off electrical

@@ -452,33 +452,78 @@ a group centroid, and ``make check-spare-grid`` passed on the signed-off
 database, as did equivalence and gate-level simulation. The groups are drawn
 in ``runs/run13_units.png``.
 
-7.5 Rules of a metal-only change
---------------------------------
+7.5 Metal-only change of release 1.2
+------------------------------------
 
-A metal-only change may alter M1 to M6 and the vias V1 to V5. The base layers
-and V0 must stay as released, so every cell keeps its master and its place.
-Signals route on M2 to M6, and the M1 shapes inside the cells stay as they
-are. M7 and V6 carry the power grid and the host buses' reserved tracks, and
-the abstract's M7 obstructions are release 1.0's, so a change adds no M7
-wire.
+Release 1.2 adds the error-counter clear (Interface Specification, section
+7.4) on the metal layers of release 1.1. The RTL, flow scripts and
+constraints of release 1.1 are kept as they are, so ``make eco`` rebuilds the
+base layout, and the change is a stage of its own on that database. The RTL,
+model and testbench changes are patches in ``eco/``, which ``make eco-rtl``
+applies to a copy of the sources in ``build/lira_oct/eco_src``. ``make
+eco-synth`` synthesizes that copy with the flow's own synthesis settings, and
+sign-off compares the changed layout with this netlist and with the patched
+RTL.
 
-A netlist change is mapped to spare cells as follows.
+The base is proved equal to release 1.1 before the change is made.
+``scripts/base_digest.tcl`` writes a sorted dump of the base database, with
+every instance (master, location, orientation and status), its connections,
+the signal wires and vias by layer, the power wires by layer, the fill, the
+rows, tracks, pins, obstructions and via definitions, and gives a SHA-256 for
+each part and for the whole. The flow places no metal fill, so the fill part
+is the only one that may be empty. ``eco/base_1_1.digest`` holds the digest
+of a clean build of release 1.1 (commit ``f882de3``) at 10 threads, and
+``make base-digest`` compares the rebuilt base with it. The comparison is the
+first step of ``make metal-eco`` and stops it on any difference.
+``make base-digest-bad`` moves one cell of a copy of the base by one site and
+must see the comparison fail on the instances part. The GDS carries its write
+time, so it is not compared.
 
-- Each new gate takes a spare cell of the same function from the group whose
-  centroid lies nearest to the gate's drivers and loads. Inversions take an
-  inverter of the same group, and a multiplexer takes an AO22 and an
-  inverter.
-- The used cell's inputs are cut from the tie net and wired to the new
-  drivers, and its output is routed to its loads.
-- A new flop is taken from the nearest group. Its clock is already on the
-  tree, so only D and QN are rewired.
-- The dont_touch mark is removed from the used cells and their tie net in
-  the database before the change, and a used cell is renamed from ``spare_``
-  to ``eco_`` so that the spare check counts only the cells that are left.
+The change is derived and mapped as follows.
 
-A metal-only change is checked again with equivalence of the changed netlist
-against the new RTL, gate-level simulation, timing in every mode and corner
-with its own extraction, DRC, LVS, IR drop, and the comparison of the new
-abstract with the released one. The own checks, the spare check included,
-run on the changed database. No script yet compares the base layers and V0
-of the changed GDS with the released GDS.
+1. ``eco/dump_netlist.tcl`` writes the base's cells, places and connections.
+2. ``eco/derive_patch.py`` finds the nets that the change attaches to by
+   their logic function, computed from the Liberty functions over random
+   register states: the decode state and write flag of the core port, its
+   decode of the error-counter addresses, the ring node's core-access term
+   and, for every bit of the eight counters, the pin at which the active-low
+   core reset forces the next state to zero.
+3. It maps the new logic onto free spare cells, the counters' reset drivers
+   first, since their slew depends on their place, then the strobes beside
+   those drivers, then the decode of the core port and the ring node. Each
+   gate takes the nearest spare of its function within a reach (25 um for a
+   driver, 24 um for a strobe, 30 um for the decode, 50 um in the ring
+   domain). A cell may stand for a smaller function with an input moved to
+   its group's other tie net, for example an AOI21 with A2 tied high as a
+   NOR2. When the near groups run out of NOR-type cells, a counter takes
+   AND-type drivers on the active-low reset nets and an active-low strobe.
+4. Before it writes the patch, it simulates the patched netlist over 1,024
+   random register states and checks that the core port's registers follow
+   the old logic with a clear taken as a read, that the snapshot enable and
+   the write capture are unchanged, that each counter keeps its next state
+   and is zero under its own strobe alone, and that the ring node follows the
+   widened core-access term. Any difference stops the stage.
+5. ``eco/metal_eco.tcl`` applies the patch to the base in one OpenROAD
+   session. It lifts the dont_touch mark of each used spare and tie net for
+   the edit and sets it again, checks that no cell was added, removed, moved
+   or resized, removes the wires of every changed net, closes the
+   incremental global route and runs the detailed router on M2 to M6. Pins
+   without an access point (DRT-1231) lose their nets' wires and are routed
+   again, three attempts at most. The stage fails when the router leaves a
+   violation.
+6. The result goes through the flow's final report and GDS merge as the
+   variant ``metal``, which the views, the own checks and sign-off read.
+
+Used spare cells keep their names, so sign-off's frozen check counts no cell
+added or removed. Sign-off's ``[frozen]`` table takes the base as its start
+and keeps the base layers (cells, places and fill, without exception),
+placement, clock tree, ports, pins, pin order and outline, and the layers V6
+and M7. It is the proof that the base layers are unchanged. M1 is not held,
+because the V1 vias to a used spare's pins change it. ``make
+check-spare-grid`` reads the patch's list of used spares: a used spare may
+drive loads, every other spare must still be tied and unloaded, the share
+counts only the unused ones, and each group that gave up its only cell of a
+kind is listed.
+
+``make metal-eco-bad`` turns one counter bit's reset AND gate into an OR gate
+in a copy of the base netlist and must see the derivation fail.
