@@ -222,6 +222,7 @@ signoff:
 	$(MAKE) --no-print-directory -k base-digest-bad metal-eco-bad || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan-bad early ci-integration || status=1; \
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory report-clear-paths || status=1; \
 	exit $$status
 
 clean:

@@ -19,7 +19,7 @@ ECO_SIGNOFF   := signoff/lira_oct_eco.toml
 # Flow, section 7.5)
 BASE_RECORD   := $(ROOT)/eco/base_1_1.digest
 
-.PHONY: eco-rtl eco-synth base-digest base-digest-bad metal-eco metal-eco-bad
+.PHONY: eco-rtl eco-synth base-digest base-digest-bad metal-eco metal-eco-bad report-clear-paths
 
 # -----------------------------------------------------------------------------
 # Changed RTL, model and bench
@@ -108,3 +108,11 @@ metal-eco-bad: eco
 	  $(METAL_DIR)/bad/patch.tcl $(METAL_DIR)/bad/patch_report.txt | tee $(METAL_DIR)/bad/derive.log
 	grep -q '^derive_patch: FAIL' $(METAL_DIR)/bad/derive.log
 	@echo "metal-eco-bad: the broken base failed the derivation as expected"
+
+# Worst setup, hold and slew through the new nets, one session for each mode
+# and corner, on sign-off's extraction
+report-clear-paths:
+	LIRA_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) LIRA_ODB=$(METAL_RESULTS)/6_final.odb \
+	  LIRA_SPEF_DIR=$(ROOT)/build/signoff/lira_oct/parasitics LIRA_PATCH=$(METAL_DIR)/patch.tcl \
+	  LIRA_REPORT=$(METAL_DIR)/clear_paths.txt tclsh $(ROOT)/eco/report_clear_paths.tcl
+	cat $(METAL_DIR)/clear_paths.txt

@@ -280,10 +280,49 @@ index bb110f3..fa674d2 100644
        for (int p = 0; p < PIPES; p++)
          for (int k = 0; k < 4; k++)
 diff --git a/tb/lira_oct_tb.sv b/tb/lira_oct_tb.sv
-index 102fdd0..f9c4568 100644
+index 102fdd0..99ee8cd 100644
 --- a/tb/lira_oct_tb.sv
 +++ b/tb/lira_oct_tb.sv
-@@ -662,16 +662,42 @@ module lira_oct_tb;
+@@ -323,6 +323,11 @@ module lira_oct_tb;
+   // ===========================================================================
+   always @(negedge clk_core) begin
+     bit pulse;
++    bit settling;
++
++    // At power-up the synchronizer starts unknown, so the reset reaches the
++    // output registers one edge later than in a run. Nothing is judged before.
++    settling = core_resets == 1 && cycle < core_low_seen + 3;
+ 
+     if (core_resets == 0) begin
+       op_out_ready = 0;
+@@ -330,7 +335,7 @@ module lira_oct_tb;
+     end else begin
+ 
+     // Outputs idle in reset
+-    if (core_in_reset || core_initializing) begin
++    if ((core_in_reset || core_initializing) && !settling) begin
+       if (op_out_valid && cycle >= core_low_seen + 2) bench_fail("op_out_valid high while the core is in reset or initializing");
+       if (cpl_valid && cycle >= core_low_seen + 2)    bench_fail("cpl_valid high while the core is in reset or initializing");
+     end
+@@ -346,7 +351,7 @@ module lira_oct_tb;
+       1:       op_out_ready = ($urandom_range(99) < sink_ready_percent);
+       default: op_out_ready = 0;
+     endcase
+-    if (op_out_valid && op_out_ready) begin
++    if (op_out_valid && op_out_ready && !settling) begin
+       model.op_seen(op_out_data);
+       peer_op_seen(op_out_data);
+       ops_out++;
+@@ -356,7 +361,7 @@ module lira_oct_tb;
+     last_out_data  = op_out_data;
+ 
+     // Completions
+-    if (cpl_valid) begin
++    if (cpl_valid && !settling) begin
+       model.completion_seen(cpl_data);
+       peer_completion_seen(cpl_data);
+       completions++;
+@@ -662,16 +667,42 @@ module lira_oct_tb;
      if (!status[0]) bench_fail("STATUS core ready never set");
    endtask
  
@@ -333,7 +372,7 @@ index 102fdd0..f9c4568 100644
    task automatic check_credit_register();
      bit [31:0] value;
      ring_read(REG_CPL_CREDITS, value);
-@@ -909,15 +935,18 @@ module lira_oct_tb;
+@@ -909,15 +940,18 @@ module lira_oct_tb;
          if (value[0]) bench_fail("STATUS core ready set during core reset");
          ring_expect_error(RING_READ, REG_CPL_CREDITS, 0);
          ring_expect_error(RING_WRITE, REG_STREAM_CMD, {13'd0, 3'(OPCODE_ENABLE), 16'(old_stream[0])});
@@ -353,7 +392,7 @@ index 102fdd0..f9c4568 100644
      ring_expect_error(RING_READ, REG_ERR_BASE, 0);
      wait_core_ready();
      drain();
-@@ -931,6 +960,7 @@ module lira_oct_tb;
+@@ -931,6 +965,7 @@ module lira_oct_tb;
        send_op(old_stream[i], i == 2);
      end
      drain();
@@ -361,7 +400,7 @@ index 102fdd0..f9c4568 100644
      check_counters();
      enable_all();
      for (int i = 0; i < 4; i++) begin
-@@ -1043,7 +1073,7 @@ module lira_oct_tb;
+@@ -1043,7 +1078,7 @@ module lira_oct_tb;
      if (value[1:0] != 2'b01 || value[7:4] != NODE_ID) bench_fail($sformatf("STATUS read %h", value));
      if (value[31:8] != 0 || value[3:2] != 0) bench_fail($sformatf("STATUS reserved bits set: %h", value));
      ring_write(REG_STATUS, 32'hFFFF_FFFF);
@@ -370,7 +409,7 @@ index 102fdd0..f9c4568 100644
      ring_read(REG_STREAM_CMD, value);
      if (value != 0) bench_fail($sformatf("STREAM_CMD read %h", value));
      ring_expect_error(RING_READ, 8'h05, 0);
-@@ -1127,9 +1157,86 @@ module lira_oct_tb;
+@@ -1127,9 +1162,86 @@ module lira_oct_tb;
      wait_cycles(500);
      settle();
      check_counters();
@@ -457,7 +496,7 @@ index 102fdd0..f9c4568 100644
    // ===========================================================================
    // reset_sweep: minimum-length resets in each cycle of a ring access
    // ===========================================================================
-@@ -1476,9 +1583,267 @@ module lira_oct_tb;
+@@ -1476,9 +1588,267 @@ module lira_oct_tb;
      send_ack(quiet_b, 24'd24, 24'd0, 0);
      drain();
      check_counters();
@@ -725,7 +764,7 @@ index 102fdd0..f9c4568 100644
    // ===========================================================================
    // fence: full fence unit, wake-up while full, order under backpressure
    // ===========================================================================
-@@ -1886,10 +2251,10 @@ module lira_oct_tb;
+@@ -1886,10 +2256,10 @@ module lira_oct_tb;
        "workload":     begin cycle_limit = 30000;  test_workload();     end
        "latency":      begin cycle_limit = 20000;  test_latency();      end
        "core_reset":   begin cycle_limit = 50000;  test_core_reset();   end

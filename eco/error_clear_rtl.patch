@@ -55,7 +55,7 @@ index 9f0160d..1b420ef 100644
  
    lira_issue #(
 diff --git a/rtl/lira_ring_core_port.sv b/rtl/lira_ring_core_port.sv
-index 77171e4..f2b6fe9 100644
+index 77171e4..8cd286d 100644
 --- a/rtl/lira_ring_core_port.sv
 +++ b/rtl/lira_ring_core_port.sv
 @@ -32,7 +32,10 @@ module lira_ring_core_port #(
@@ -70,16 +70,19 @@ index 77171e4..f2b6fe9 100644
  );
  
    localparam logic [2:0] OPCODE_ENABLE_ALL = 3'd4;
-@@ -73,6 +76,8 @@ module lira_ring_core_port #(
+@@ -73,6 +76,11 @@ module lira_ring_core_port #(
    logic             snapshot;
    logic [31:0]      snapshot_data;
    logic             snapshot_clk;
-+  logic             error_address;
-+  logic             clear_write;
++  localparam int COUNTER_BITS = $clog2(PIPES * 4);
++
++  logic                    error_address;
++  logic                    clear_write;
++  logic [COUNTER_BITS-1:0] clear_index;
  
    // Address, write data and read data cross as held values, qualified by the
    // synchronized request and acknowledge levels.
-@@ -111,7 +116,7 @@ module lira_ring_core_port #(
+@@ -111,7 +119,7 @@ module lira_ring_core_port #(
          PORT_DECODE: begin
            if (ring_reset_sync) begin
              state_q <= PORT_IDLE;
@@ -88,7 +91,7 @@ index 77171e4..f2b6fe9 100644
              for (int p = 0; p < PIPES; p++) begin
                pending_q[p] <= (cmd_opcode == OPCODE_ENABLE_ALL) | (int'(cmd_stream) % PIPES == p);
              end
-@@ -151,6 +156,17 @@ module lira_ring_core_port #(
+@@ -151,6 +159,17 @@ module lira_ring_core_port #(
  
    assign cmd_valid = pending_q;
  
@@ -97,16 +100,16 @@ index 77171e4..f2b6fe9 100644
 +  // acknowledged like a read. The counter reads zero from the next edge.
 +  assign clear_write = (state_q == PORT_DECODE) & access_write_q & error_address & ~ring_reset_sync;
 +
-+  always_comb begin
-+    for (int i = 0; i < PIPES * 4; i++) begin
-+      error_clear[i / 4][i % 4] = clear_write & (int'(error_index[$clog2(PIPES * 4)-1:0]) == i);
-+    end
++  assign clear_index = access_address_q[COUNTER_BITS-1:0];
++
++  for (genvar i = 0; i < PIPES * 4; i++) begin : g_clear
++    assign error_clear[i / 4][i % 4] = clear_write & (int'(clear_index) == i);
 +  end
 +
    // ===========================================================================
    // Register snapshot
    // ===========================================================================
-@@ -159,13 +175,14 @@ module lira_ring_core_port #(
+@@ -159,13 +178,14 @@ module lira_ring_core_port #(
    logic [PIPES*4-1:0][31:0] error_flat;
    logic [7:0]               error_index;
  
