@@ -324,13 +324,22 @@ Target                   Work
                          check on the good and the moved-pin database
 ``check-floorplan``      the floorplan check on ``3_place.odb``
 ``early``                ``signoff run --early`` on the placed database
-``bench``                ``signoff run --only lock,design,bench``
+``bench``                ``signoff run --only lock,design,bench`` on the patched
+                         sources of release 1.2
 ``model``                the Murphi models in ``model/murphi``
-``signoff``              the whole flow and the ECO from an empty build folder,
-                         then the floorplan check, the own checks and sign-off
+``eco-rtl``              the patches of ``eco/`` applied to a copy of the sources
+``eco-synth``            the flow's synthesis of that copy
+``base-digest``          the rebuilt base against ``eco/base_1_1.digest``
+``metal-eco``            the metal-only change of release 1.2 (section 7.5)
+``report-clear-paths``   worst setup, hold and slew through the change's new nets
+``signoff``              the base and its ECO from an empty build folder, the
+                         digest, the metal-only change, the views, the floorplan
+                         check, the own checks, the failing cases, the flow checks
+                         of ``ci-flow``, ``early`` and ``ci-integration``, and
+                         ``signoff run signoff/lira_oct_eco.toml``
 =======================  ===========================================================
 
-``NUM_CORES`` defaults to 8 and can be set on the command line, as can
+``NUM_CORES`` defaults to 10 and can be set on the command line, as can
 ``BUILD`` for another build folder, for example
 ``make BUILD=build/trial NUM_CORES=6 place``.
 
@@ -524,6 +533,9 @@ check-spare-grid`` reads the patch's list of used spares: a used spare may
 drive loads, every other spare must still be tied and unloaded, the share
 counts only the unused ones, and each group that gave up its only cell of a
 kind is listed.
+
+The clear needs no new register, so no spare flop is used. The scan chains,
+the scan check and the scan patterns are those of release 1.1.
 
 ``make metal-eco-bad`` turns one counter bit's reset AND gate into an OR gate
 in a copy of the base netlist and must see the derivation fail.

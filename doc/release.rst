@@ -2,10 +2,151 @@
 Lira-OCT Release Notes
 ======================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 State
+---------
+
+Release 1.2 lets a write clear an error counter (Lira-OCT Interface
+Specification, section 7.4). It is made on the metal layers of release 1.1
+with release 1.1's spare cells, and every cell, fill cell and base mask of
+release 1.1 stays in place. It is the block of commit ``db076e5`` and
+is signed off: run 23, ``make signoff`` in a fresh clone of that commit
+with an empty build folder, gave ``SIGNOFF PASS lira_oct: 31 passed; not
+applicable: antenna, levels, faults``, with sign-off's frozen check
+applicable and passed (section 1.5).
+
+The RTL, flow scripts and constraints of release 1.1 are kept, so the build
+first rebuilds release 1.1's layout and proves it equal to the digest
+recorded from a clean build of ``f882de3`` (run 19). The change is a stage on
+that database: ``eco/derive_patch.py`` finds the nets that the clear attaches
+to, maps the new logic onto 50 spare cells and simulates the result against
+the changed registers' next-state functions, and ``eco/metal_eco.tcl`` wires
+and routes it on M2 to M6 (Lira-OCT Implementation Flow, section 7.5). The
+RTL, model and testbench changes are patches in ``eco/`` that the build
+applies to a copy of the sources, and sign-off compares the layout with that
+RTL and its synthesis.
+
+1.2 Changes
+-----------
+
+The changes since release 1.1 are listed in the following table with the run
+that shows each.
+
+==============================================  =====================================================  =====
+Change                                          Effect                                                 Run
+==============================================  =====================================================  =====
+a write to ERR_p_k clears that counter and is   8 counters cleared one by one, the clear wins over     22, 23
+acknowledged like a read, never taken as a      an event in its cycle, no command from its data
+command
+base rebuilt from release 1.1's files and       56 digest rows equal; a moved cell fails the           19, 23
+compared with a recorded digest                 comparison
+the clear on 50 spare cells in six groups,      no cell added, moved, resized or removed; base         22, 23
+262 existing pins rewired                       layers, V6 and M7 unchanged (sign-off frozen)
+mapping with drivers first, strobes beside      worst slew through the new nets 225.1 ps at SS         20 to 22
+them and x2 cells on the long decode nets       (run 20: 336.2 ps against 320 ps)
+spare check reads the change's list of used     790 unused spares (1.20%), four groups listed for      22
+spares                                          the kinds they gave up
+CI without the flow, which make signoff runs    CI 175 s at ``0d40639`` and 174 s at ``db076e5``,      --
+on the rebuilt base                             each beside a flow run (release 1.1: 1,187 s idle)
+==============================================  =====================================================  =====
+
+The following items moved from ``make ci`` to ``make signoff``, which runs
+them on the base that it rebuilds: the flow through placement with
+``make check-floorplan`` and ``check-floorplan-bad``, ``signoff run
+--early`` on the placed database, and the two-copy integration check on the
+placed database's abstract with its failing placements (``make
+ci-integration``). Release 1.2 changes no flow script, so a flow run in CI
+would only repeat release 1.1's.
+
+1.3 Targets
+-----------
+
+The targets of release 1.2 are listed against release 1.1 in the following
+table. The 1.2 figures are from run 23 and its sign-off, the 1.1 figures from
+run 18.
+
+==========================================  ====================  ================  ========================
+Figure                                      Target                Release 1.1       Release 1.2
+==========================================  ====================  ================  ========================
+sign-off verdict                            PASS, frozen applies  PASS, 30 checks   PASS, 31 checks
+base digest                                 equal to run 19's     --                56 of 56 rows equal
+cells added, removed, moved, resized        0                     --                0, 0, 0, 0
+base layers, placement, clock tree, V6, M7  unchanged             --                unchanged (frozen, 9 items)
+setup at SS, func                           at least +20 ps       +23.1 ps          +22.9 ps
+hold at FF, func and shift                  at least +5 ps        +7.1 ps           +7.0 ps
+worst slew at SS                            at most 320 ps        286.8 ps          286.8 ps
+new paths: setup SS / hold FF / slew SS     as above              --                +370.9 / +79.4 / 225.1 ps
+IR drop VDD / VSS                           at most 3%            2.48% / 2.78%     2.48% / 2.78%
+SLVT share of logic cells                   14.98% (unchanged)    14.98%            14.98%
+spare cells left                            at least 1%           840 (1.27%)       790 (1.20%)
+die, pins, feed points                      as release 1.0        unchanged         unchanged
+abstract pins and M7 obstructions           as release 1.0        equal             equal (400 pins, 534)
+two-copy integration check                  pass                  pass              pass
+committed views rebuilt                     equal                 4 of 4            4 of 4
+bench ack and op per 1,000 cycles, latency  666, 999, 8           666, 999, 8       666, 999, 8
+coverage lines / branches                   pass                  99.5% / 98.7%     99.5% / 98.7%
+mutants all / control                       pass                  90% / 85%         93.3% / 85%
+gate-level runs, synthesized and final      pass                  24 of 24          24 of 24
+power (sign-off workload, TT)               none                  137.0 mW          137.0 mW
+CI                                          at most 15 min        1,187 s (idle)    174 s (beside run 23)
+==========================================  ====================  ================  ========================
+
+1.4 Open items
+--------------
+
+The items of section 2.4 stay open, except the CI time, and the items in the
+following table are added.
+
+======================================  ==================================================
+Item                                    Figure and cause
+======================================  ==================================================
+reroutes away from the change           the router's passes work over the whole die and
+                                        changed the wires of 432 other nets in run 22;
+                                        only sign-off's checks cover them
+spare groups near the counters          g6_3, g6_4, g7_3 and g7_4 gave up their only
+                                        non-inverting 2-input cells, three of them their
+                                        AOI/OAI cells; a later fix near the core port
+                                        takes cells from groups 30 um away or more
+ring reset in the clear's decode cycle  cannot be reached in simulation; only equivalence
+                                        covers the ``~ring_reset_sync`` term of the clear
+                                        (Lira-OCT Verification Plan, section 5)
+a second mutant draw                    ``--seed 7``, run once: 23 of 30 caught in the
+                                        all class, 7 survivors in release 1.1 logic
+repeated code                           the ECO's path walking and port-register search
+                                        stay as they are, since the base must rebuild as
+                                        released; ``eco/metal_eco.tcl`` repeats about 12
+                                        lines of that ECO's route retry and violation
+                                        count, which can be shared only by changing it
+======================================  ==================================================
+
+1.5 Rebuild
+-----------
+
+Run 23 was ``make signoff`` in a fresh clone of ``db076e5`` with an empty
+build folder, at the Makefile's 10 threads. It took 6,934 s (1 h 56 min)
+and ended with ``SIGNOFF PASS lira_oct: 31 passed; not applicable: antenna,
+levels, faults`` and exit status 0. Its rebuilt base passed ``make
+base-digest`` on all 56 rows of the digest recorded from run 19, and
+``make base-digest-bad`` and ``make metal-eco-bad`` failed their bad inputs
+as they must. The floorplan check, all nine own checks, the moved-pin case,
+``signoff run --early`` on the base's placement and the two-copy integration
+check with its two failing placements passed. Sign-off's ``rebuilt`` check
+found the committed views equal to the ones run 23 built (4 of 4), and its
+``record`` check found the figures within 2% of ``runs/signoff.csv`` (22 of
+22). The digest script gives run 23's changed database the same digest as
+run 22's (``3aed5499...``), so the change repeats exactly at 10 threads.
+
+The views and the sign-off record of ``db076e5`` were made by run 22, the
+same change on run 19's base. CI (``.ci/run`` in a fresh clone with an empty
+HOME and ``NUM_CORES=4``) passed in 174 s at ``db076e5`` with run 23 beside
+it. It was not timed on an otherwise idle machine.
+
+2. Release 1.1
+==============
+
+2.1 State
 ---------
 
 Release 1.1 adds spare cells for metal-only changes, recovers most of
@@ -13,7 +154,7 @@ release 1.0's hold buffers at their causes, keeps release 1.0's die, macro
 positions, pins, feed points and abstract, and puts the committed views under
 sign-off. It is the block of commit ``f882de3`` and is signed off: run 18,
 ``make signoff`` in a fresh clone of that commit with an empty build folder,
-gave ``SIGNOFF PASS lira_oct: 30 passed`` (section 1.5).
+gave ``SIGNOFF PASS lira_oct: 30 passed`` (section 2.5).
 
 Runs 13 and 14 had failed one check, electrical: one net of the window in
 pipe 0, 72 loads driven by a BUFx10 over 140 um of wire, most of it on M2 and
@@ -25,7 +166,7 @@ global routing (run 16), and was taken out again. The ECO now splits such a
 net instead, the farther half of its loads on a new buffer, and routes it
 incrementally (run 17).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes since release 1.0 are listed in the following table with the run
@@ -60,7 +201,7 @@ ECO's driver swap split, the farther half of    and 14: 338 ps); hold at FF +8.0
 its loads on a new BUFx10                       at SS +24.1 to +23.1 ps
 ==============================================  =====================================================  =====
 
-1.3 Targets
+2.3 Targets
 -----------
 
 The targets of release 1.1 are listed against release 1.0 in the following
@@ -85,7 +226,7 @@ die, macro positions, pins, feed points     as release 1.0  --                un
 abstract pins and M7 obstructions           as release 1.0  --                equal
 ==========================================  ==============  ================  ========================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The items in the following table are open.
@@ -121,7 +262,7 @@ repeated code                           the ECO's setup and hold swap procedures
                                         the CTS hook
 ======================================  ==================================================
 
-1.5 Rebuild
+2.5 Rebuild
 -----------
 
 Run 18 was ``make signoff`` in a fresh clone of ``f882de3`` with an empty
@@ -140,10 +281,10 @@ views`` in run 14's build, whose stages before the ECO were up to date by
 content. Run 18's ECO log equals run 17's line for line apart from paths and
 run times, and its figures equal run 17's.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of Lira-OCT is the block of commit ``3794386``, whose flow and
@@ -166,7 +307,7 @@ grid with every bus on its reserved track and no router violation, and the
 copy half a pitch off (408 feeds) and the mirrored copy (408 feeds, 292
 tracks, 18 buses, router violations) failed as they must.
 
-2.2 Changes since the first full pass
+3.2 Changes since the first full pass
 -------------------------------------
 
 The first full pass was run 03 (commit ``6976001``). The changes since then
@@ -192,7 +333,7 @@ views, abstract with open reserved tracks,  ``make views``, ``make integration-c
 two-copy integration check
 ==========================================  ============================================  =======
 
-2.3 Open items
+3.3 Open items
 --------------
 
 No sign-off check is open. The items in the following table are open as
@@ -220,7 +361,7 @@ duplicated logic                        window first-zero search and fence borro
                                         at freeze
 ======================================  ==================================================
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The sign-off figures of run 07 are in ``runs/signoff.csv`` and the README's

@@ -30,6 +30,11 @@ Run  Commit     Stage reached            WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 16   be5e6ea    GRT, stopped in route    -2.5 G    -10.0 G    -73.2 G    0         --     --
 17   be64f2a    ECO on run 14, sign-off  +23.1 S   0 S        +7.1 S     0         0      17,322
 18   f882de3    make signoff             +23.1 S   0 S        +7.1 S     0         0      17,322
+19   f882de3    make eco, base record    --        --         --         0         0      17,322
+20   --         metal ECO trial on 17    --        --         --         0         0      17,322
+21   0d40639    metal ECO trial on 17    --        --         --         0         0      17,322
+22   0d40639    metal ECO on 19          +22.9 S   0 S        +7.0 S     0         0      17,322
+23   db076e5    make signoff             +22.9 S   0 S        +7.0 S     0         0      17,322
 ===  =========  =======================  ========  =========  =========  ========  =====  ==========
 
 P is at placement with ideal clocks, T after the clock tree before repair,
@@ -43,7 +48,15 @@ runs 13 and 14 ended with SIGNOFF FAIL on one net's slew, run 15
 is a trial of a flow change for it, in a clone that was not committed, and
 run 16 the same change as a full run, stopped at global routing. Run 17 is
 the ECO that splits the net, on run 14's build, and run 18 the release run
-of release 1.1, which gave SIGNOFF PASS.
+of release 1.1, which gave SIGNOFF PASS. Runs 19 to 23 are release 1.2's
+metal-only change, recorded in ``run19_release_1_2.rst``: run 19 rebuilt
+release 1.1 from its commit for the base digest, runs 20 and 21 tried the
+change on run 17's database (run 20 failed electrical on one net's slew),
+run 22 made it on run 19's base and gave the views, and run 23 is the
+release run. Run 20 ran a first mapping that was changed before it was
+committed. Run 22's change ran with the scripts of ``0d40639``, which
+``db076e5`` keeps, and its later sign-off runs with the fixes of
+``783fa3c``.
 The sign-off figures of run 07 are in ``runs/signoff.csv``; run 05's
 sign-off ran on the database before its ECO.
 Area is standard cells plus the 7,946 um2 of macros (run 01: the flow's design area).
@@ -59,6 +72,8 @@ die from commit ``6976001``.
 File                        Generator
 ==========================  =====================================================================
 ``run13_units.png``         ``scripts/layout_picture.py units`` on run 13's ECO ``6_final.odb``
+``run22_change.png``        ``scripts/layout_picture.py change`` on run 19's ``eco/6_final.odb``,
+                            run 22's ``metal/6_final.odb`` and its ``patch.tcl``
 ``run05_units.png``         ``scripts/layout_picture.py units`` on run 07's ``6_final.odb``
 ``run05_routing.png``       ``scripts/layout_picture.py routing --width 900`` on run 07's GDS
 ``run0N_ir_RAIL.png/.rst``  ``scripts/ir_map.py`` on the sign-off ``RAIL.voltage.csv``, with

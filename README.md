@@ -14,39 +14,44 @@ placed twice by the NIC in orientation R0.
 
 ## Status
 
-Release 1.0 (commit `3794386`, Lira-OCT Release Notes, section 2) is signed
-off: run 07 gave `SIGNOFF PASS lira_oct: 28 passed`, and `--release` 29
-passed.
+Release 1.2 (commit `db076e5`, Lira-OCT Release Notes, section 1) lets a
+write clear an error counter, made on the metal layers of release 1.1 with
+its spare cells. It is signed off: run 23, `make signoff`
+at 10 threads in a fresh clone of `db076e5` with an empty build folder, took
+6,934 s (1 h 56 min) and gave `SIGNOFF PASS lira_oct: 31 passed; not
+applicable: antenna, levels, faults`, with sign-off's frozen check on
+release 1.1's base applicable and passed. The rebuilt base matched the
+digest recorded from a clean build of release 1.1 (run 19) on all 56 rows,
+and the floorplan check, all nine own checks and the failing cases passed.
+The clear uses 50 spare cells and rewires 262 pins; no cell was added,
+moved, resized or removed.
 
-Release 1.1 (commit `f882de3`, Lira-OCT Release Notes, section 1) is
-signed off: run 18, `make signoff` at 10 threads in a fresh clone of
-`f882de3` with an empty build folder, took 7,240 s (2 h 1 min) and gave `SIGNOFF PASS
-lira_oct: 30 passed`, and the floorplan check and all nine own checks
-passed. It adds 40 groups of spare cells for metal-only changes (Lira-OCT
-Implementation Flow, section 7), regroups the scan chains by clock leaf,
-repairs hold in the flow with 10 ps of margin and closes it in the ECO on a
-view that agrees with sign-off, routes signals on M2 to M6 so that the
-abstract keeps release 1.0's pins and M7 obstructions, and puts the
-committed views in `views/` under sign-off. The ECO now splits a net that
-is still over the slew limit after its driver swap (one net of pipe 0's
-window, 72 loads, 338 ps against 320 ps in runs 13 and 14), which was the
-one failing check of those runs.
+Release 1.1 (commit `f882de3`, Lira-OCT Release Notes, section 2) is
+signed off: run 18, `make signoff` in a fresh clone, gave `SIGNOFF PASS
+lira_oct: 30 passed`. It added the spare cells, recovered most hold buffers,
+kept release 1.0's pins and abstract and put the committed views under
+sign-off. Release 1.0 (commit `3794386`, Release Notes, section 3) is signed
+off by run 07. Release 1.1 stays buildable from its commit, and release 1.2's
+`make eco` rebuilds its layout unchanged, since the release 1.1 RTL, flow
+scripts and constraints are kept; release 1.2's RTL, model and bench changes
+are the patches in `eco/`.
 
 Open items:
 
+- The router changed the wires of 432 nets away from the change in run 22,
+  because its passes work over the whole die. Only sign-off's checks cover
+  them.
+- Spare groups g6_3, g6_4, g7_3 and g7_4, next to the core port, gave up
+  their only non-inverting 2-input cells, three of them their AOI/OAI cells.
+  790 spare cells (1.20%) are left.
+- A ring reset that the core sees in the decode cycle of a clear cannot be
+  reached in simulation; only equivalence covers that term. A second mutant
+  draw (`--seed 7`, run once) left 7 survivors in release 1.1 logic.
 - Hold buffers on macro inputs: 2,053 of the 4,030 (run 13's classes), the
   SRAM clock arriving about 26 ps after the registers that launch into it.
-- The ECO's incremental route passes over the whole die: on run 17, 16,432
-  of 67,180 nets changed capacitance for one new buffer, and the first pass
-  left 3,940 violations that later passes cleared. An ECO that adds more
-  cells may not route clean.
-- A placement change can route a clock net far longer than CTS estimated:
-  a fanout limit of 48 (run 16) did so to one net of pipe 0's `y_clk`
-  tree, and hold at global routing fell to -136.5 ps. The flow has no
-  check for it before hold repair.
-- The SLVT share is 14.98%, just under the 15% of release 1.1, and CI's
-  1,187 s is just under its 20 minutes; with a flow run beside it, CI took
-  1,313 s.
+- A placement change can route a clock net far longer than CTS estimated
+  (run 16); the flow has no check for it before hold repair.
+- The SLVT share is 14.98%, just under release 1.1's 15%.
 - The SRAM views are typical-only fakeram and fakeregfile models, so timing
   and power through the macros are estimates, and the GDS holds the macros
   as empty cells.
@@ -54,64 +59,53 @@ Open items:
   the test top.
 - The ECO's setup and hold swap procedures repeat about 35 lines of path
   walking (`flow/eco/eco_fix.tcl`), and the search for port registers is
-  written twice, in the ECO and in the CTS hook. Merging them changes the
-  ECO stage, so it waits for a release that reruns it.
+  written twice. They stay as they are until a release rebuilds the base,
+  and `eco/metal_eco.tcl` repeats about 12 lines of that ECO's route retry
+  for the same reason.
 
-RTL freeze is at commit `17b9b7f`; release 1.1 changes no RTL. The figures
-below are from run 07 for release 1.0 and from run 18 for release 1.1
-(sign-off record in `runs/signoff.csv`, renewed for the cell area by run 13);
-the runs and their records are listed in `runs/README.rst`.
+RTL freeze is at commit `17b9b7f`; the only RTL change since is release
+1.2's patch `eco/error_clear_rtl.patch`. The figures below are from run 23
+for release 1.2 (sign-off record in `runs/signoff.csv`, renewed by run 22),
+run 18 for release 1.1 and run 07 for release 1.0; the runs and their
+records are listed in `runs/README.rst`.
+
+![Release 1.2: the 50 used spare cells, the new nets and the other rerouted nets of run 22](runs/run22_change.png)
 
 ## Targets
 
-Each target of the specification is listed against the measured figure and
-the run that gave it. Timing and power figures rest on the typical-only SRAM
-views and are estimates for paths through the macros.
+The targets of release 1.2 are listed in the following table against the
+measured figure and the run that gave it. Timing and power figures rest on
+the typical-only SRAM views and are estimates for paths through the macros.
 
-| Target | Limit | Measured | Run |
+| Release 1.2 target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, func | >= 0 ps | +31.7 ps (TT +229.1, FF +299.3) | run 07 sign-off |
-| Hold at SS and FF, func and shift | >= 0 ps | +29.3 ps SS, +14.7 ps TT, +1.0 ps FF | run 07 sign-off |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | met | run 07 sign-off |
-| Acknowledgments per 1,000 cycles | >= 660 | 666 | run 07 sign-off, bench `test=workload` |
-| Operations per 1,000 cycles | >= 990 | 999 | run 07 sign-off, bench `test=workload` |
-| Acknowledgment in to completion out | <= 11 cycles | 8 | run 07 sign-off, bench `test=latency` |
-| Static IR drop per rail | <= 3% | VDD 2.48% (17.3 mV), VSS 2.78% (19.5 mV) | run 07 sign-off |
-| SLVT share of instances | <= 35% | 13.98% | run 07, `make check-slvt` |
-| No shape on V7, M8, V8, M9 | none | none | run 07, `make check-upper-layers` |
-| No wire on a reserved M7 track | none | none in the database or the GDS | run 07, `make check-reserved-odb check-reserved-gds` |
-| DRC, LVS | clean | 0 and clean | run 07 sign-off |
-| Placed cells | first estimate about 48,000; corrected plan 68,400 | 72,948 (1.066 of the plan) | run 07, `make check-cell-count` |
-| Die area (specification's band) | 32,050 to 32,660 um2 | 32,364 um2 (219.840 x 147.216 um) | run 07 sign-off |
-| Starting utilization | 52 +- 1% | 52.02% (57.04% at the end) | run 07, `make check-utilization` |
-| SRAM macros | 19 | 19 | run 07 sign-off |
-| Power (sign-off workload, TT) | none | 137.1 mW | run 07 sign-off |
+| Sign-off with frozen, equiv, rtl and rebuilt | SIGNOFF PASS | PASS, 31 checks, all four applicable | run 23 |
+| Base digest equal to release 1.1's (run 19) | equal | 56 of 56 rows | run 23, `make base-digest` |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0; 547 nets rerouted | run 23 sign-off frozen |
+| Setup at SS, func | >= +20 ps | +22.9 ps (TT +196.0, FF +280.1) | run 23 sign-off |
+| Hold at FF, func and shift | >= +5 ps | +7.0 ps (SS +23.4, TT +14.1) | run 23 sign-off |
+| New paths: setup at SS, hold at FF, slew | met | +370.9 ps, +79.4 ps, 225.1 ps | run 23, `make report-clear-paths` |
+| Slew at SS | <= 320 ps | 286.8 ps | run 23 sign-off |
+| IR drop per rail | <= 3% | VDD 2.48%, VSS 2.78% | run 23 sign-off |
+| SLVT share | 14.98%, unchanged | 14.98% | run 23, `make check-slvt` |
+| Spare cells left | >= 1% | 790 (1.20%), four groups listed | run 23, `make check-spare-grid` |
+| Die, pins, abstract pins and M7 obstructions | as release 1.0 | equal (400 pins, 534 obstructions) | run 23, `make views-compare` |
+| Two-copy integration check | pass | pass, both bad placements fail | run 23 |
+| Committed views rebuilt | equal | 4 of 4 | run 23 sign-off |
+| Bench | 666, 999, 8 or better | 666, 999, 8 | run 23 sign-off |
+| Coverage, mutants | pass | 99.5% / 98.7%, 93.3% / 85% | run 23 sign-off |
+| Power (sign-off workload, TT) | none | 137.0 mW | run 23 sign-off |
+| CI | green within 15 min | 174 s at `db076e5` beside run 23; not timed idle | `.ci/run` in a fresh clone, empty HOME, `NUM_CORES=4` |
 
-
-The targets of release 1.1 are listed in the following table with run 18's
-figures.
-
-| Release 1.1 target | Limit | Measured | Run |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 30 checks; worst slew 286.8 ps against 320 ps | run 18 |
-| Hold buffers | <= 5,000 (1.0: 10,749) | 4,030 | run 18, `make check-cell-count` |
-| Placed cells without spares | <= 67,500 (1.0: 72,948) | 66,449 | run 18, `make check-cell-count` |
-| Hold at FF, func and shift | >= +5 ps | +7.1 ps (SS +23.3, TT +16.2) | run 18 sign-off |
-| Setup at SS, func | >= +20 ps | +23.1 ps (TT +196.0, FF +280.1) | run 18 sign-off |
-| SLVT share | <= 15% | 14.98% | run 18, `make check-slvt` |
-| Spare cells | >= 1% of logic cells, within 25 um | 840 (1.27%), worst 19.97 um | run 18, `make check-spare-grid` |
-| IR drop per rail | <= 3% | VDD 2.48%, VSS 2.78% | run 18 sign-off |
-| Clock slew at TT, port skew at SS | 60 ps, 62.5 ps | 52.0 ps, 50.9 ps | run 18 sign-off |
-| Abstract equal to release 1.0's | pins and M7 obstructions | equal (400 pins, 534 obstructions) | run 18, `make views-compare` |
-| Committed views rebuilt | equal | 4 of 4 | run 18 sign-off |
-| Bench | 666, 999, 8 or better | 666, 999, 8 | run 18 sign-off |
-| CI | green within 20 min | passed in 1,187 s with the machine otherwise idle (1,313 s at `f882de3` with run 18 beside it) | `.ci/run` in a fresh clone of `8407b92`, empty HOME, `NUM_CORES=4` |
+The targets of release 1.1 and 1.0 and their figures are in the Lira-OCT
+Release Notes, sections 2.3 and 3.4.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off; only
 `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts at `$FLOW_HOME` with the
 ASAP7 platform, Yosys with its built-in slang front end, OpenROAD, Verilator,
+GNU patch,
 Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), and, outside
 CI, Debian's `rumur` for the protocol models.
 
@@ -121,18 +115,20 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the bench, coverage and mutants through `signoff`, the project's
-own check scripts and the report pictures on their failing cases, the flow
-through placement with the floorplan and scan check, `signoff run --early`
-on the placed database, and the two-copy integration check on the placed
-database's abstract with its two failing placements.
+It applies the patches of `eco/` to a copy of the sources, runs the bench,
+coverage and mutants of release 1.2 through `signoff`, and runs the
+project's own check scripts and report pictures on their failing cases.
 
-`make signoff` rebuilds everything from an empty build folder: the flow to
-GDS, the routed-database ECO, the views, the floorplan check, the own checks
-and the whole `signoff run`. It runs at 10 threads (`NUM_CORES`), the count
-at which the committed views were built, because a run repeats exactly only
-at a fixed thread count. Run 18 took 2 h 1 min on a 15-core machine that
-was running another sign-off and a CI check beside it for part of the time.
+`make signoff` rebuilds everything from an empty build folder: release
+1.1's flow to GDS and its ECO (the base), the base digest against
+`eco/base_1_1.digest`, the synthesis of the patched RTL, the metal-only
+change (`make metal-eco`), the views, the floorplan check, the own checks,
+the failing cases of the digest and the derivation, the flow checks that
+release 1.1 ran in CI (`check-floorplan-bad`, `early`, `ci-integration`),
+`signoff run signoff/lira_oct_eco.toml` and the report of the new paths. It
+runs at 10 threads (`NUM_CORES`), the count at which the base digest was
+recorded and the committed views were built, because a run repeats exactly
+only at a fixed thread count. Run 23 took 1 h 56 min on a 15-core machine that ran a CI check beside it for part of the time.
 
 ## Views
 
@@ -160,7 +156,8 @@ are in the Lira-OCT Integration Notes.
 | `constraints/` | SDC by mode: func, shift and the flow's own |
 | `flow/` | ORFS configuration, floorplan, power grid, scan, spare cells, stage hooks and ECO |
 | `scripts/` | technology script, own sign-off checks, reports |
-| `signoff/` | sign-off configuration, locked limits, feed points, pending list |
+| `signoff/` | sign-off configurations of the base and of the metal-only change, locked limits, feed points |
+| `eco/` | release 1.2's RTL, model and bench patches, base digest and the metal-only change's scripts |
 | `doc/` | specification, interface, floorplan, flow, verification, review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `views/` | committed abstract and Liberty, release 1.0's abstract for comparison |
