@@ -90,7 +90,7 @@ coverage lines / branches                   pass                  99.5% / 98.7% 
 mutants all / control                       pass                  90% / 85%         93.3% / 85%
 gate-level runs, synthesized and final      pass                  24 of 24          24 of 24
 power (sign-off workload, TT)               none                  137.0 mW          137.0 mW
-CI                                          at most 15 min        1,187 s (idle)    174 s (beside run 23)
+CI                                          at most 15 min        1,187 s (idle)    175 s (idle)
 ==========================================  ====================  ================  ========================
 
 1.4 Open items
@@ -141,7 +141,8 @@ run 22's (``3aed5499...``), so the change repeats exactly at 10 threads.
 The views and the sign-off record of ``db076e5`` were made by run 22, the
 same change on run 19's base. CI (``.ci/run`` in a fresh clone with an empty
 HOME and ``NUM_CORES=4``) passed in 174 s at ``db076e5`` with run 23 beside
-it. It was not timed on an otherwise idle machine.
+it, and in 175 s at ``0bd56f2``, the commit that records run 23, on an
+otherwise idle machine.
 
 2. Release 1.1
 ==============

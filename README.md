@@ -95,7 +95,7 @@ the typical-only SRAM views and are estimates for paths through the macros.
 | Bench | 666, 999, 8 or better | 666, 999, 8 | run 23 sign-off |
 | Coverage, mutants | pass | 99.5% / 98.7%, 93.3% / 85% | run 23 sign-off |
 | Power (sign-off workload, TT) | none | 137.0 mW | run 23 sign-off |
-| CI | green within 15 min | 174 s at `db076e5` beside run 23; not timed idle | `.ci/run` in a fresh clone, empty HOME, `NUM_CORES=4` |
+| CI | green within 15 min | 175 s at `0bd56f2` on an otherwise idle machine (174 s at `db076e5` beside run 23) | `.ci/run` in a fresh clone, empty HOME, `NUM_CORES=4` |
 
 The targets of release 1.1 and 1.0 and their figures are in the Lira-OCT
 Release Notes, sections 2.3 and 3.4.
