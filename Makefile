@@ -193,9 +193,9 @@ ci-integration: place
 	$(MAKE) --no-print-directory views-compare views-envelope-bad integration-check integration-check-bad \
 	  VIEWS=$(BUILD_DIR)/ci_views VIEWS_ODB=$(ORFS_RESULTS)/3_place.odb
 
-# The flow's own checks (ci-flow, early, ci-integration) run in make signoff
-# on the base that it rebuilds, since release 1.2 changes no flow script.
-ci: mutants check-cases
+# The flow through placement of the base that release 1.2 changes, its
+# floorplan check, the early sign-off and the two-copy check
+ci: mutants check-cases ci-flow early ci-integration
 
 # Own sign-off scripts, on the database that sign-off reads
 CHECKS_RESULTS   := $(ORFS_RESULTS)

@@ -94,8 +94,9 @@ METAL_COMMAND = rm -rf $(METAL_DIR) $(METAL_RESULTS) && mkdir -p $(METAL_DIR) $(
   cp $(ECO_RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc && \
   $(ORFS) FLOW_VARIANT=metal do-6_final.sdc do-6_report do-gds
 
+# Only the RTL patch changes the layout; the bench patch does not
 metal-eco: eco base-digest
-	$(call stage,metal-eco,eco,$(ECO_PATCHES) eco/dump_netlist.tcl eco/derive_patch.py eco/metal_eco.tcl,$(METAL_COMMAND))
+	$(call stage,metal-eco,eco,eco/error_clear_rtl.patch eco/dump_netlist.tcl eco/derive_patch.py eco/metal_eco.tcl,$(METAL_COMMAND))
 
 # The derivation must refuse a base whose counter logic it does not know: one
 # counter bit's reset gate turned from AND to OR

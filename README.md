@@ -113,18 +113,22 @@ CI, Debian's `rumur` for the protocol models.
 
 The test command, which `.ci/run` calls, is
 
-    make ci
+    make ci NUM_CORES=4
 
 It applies the patches of `eco/` to a copy of the sources, runs the bench,
 coverage and mutants of release 1.2 through `signoff`, and runs the
-project's own check scripts and report pictures on their failing cases.
+project's own check scripts and report pictures on their failing cases. It
+then runs release 1.1's flow, which release 1.2 changes only on the metal
+layers, through placement with the floorplan check and its failing case,
+`signoff run --early` on the placed database, and the two-copy integration
+check on that database's abstract.
 
 `make signoff` rebuilds everything from an empty build folder: release
 1.1's flow to GDS and its ECO (the base), the base digest against
 `eco/base_1_1.digest`, the synthesis of the patched RTL, the metal-only
 change (`make metal-eco`), the views, the floorplan check, the own checks,
-the failing cases of the digest and the derivation, the flow checks that
-release 1.1 ran in CI (`check-floorplan-bad`, `early`, `ci-integration`),
+the failing cases of the digest and the derivation, the flow checks of
+`make ci` on the rebuilt base (`check-floorplan-bad`, `early`, `ci-integration`),
 `signoff run signoff/lira_oct_eco.toml` and the report of the new paths. It
 runs at 10 threads (`NUM_CORES`), the count at which the base digest was
 recorded and the committed views were built, because a run repeats exactly
