@@ -182,6 +182,28 @@ mutants: eco-rtl
 check-cases:
 	bash tests/run_check_cases.sh
 
+# Fence mutants 3 and 104 against the original unit, under the input rules of
+# lira_issue, and a control mutant that the miter must fail. The proofs take
+# 17 to 26 minutes each and run outside CI.
+FENCE_PROOFS := $(BUILD_DIR)/fence_proofs
+
+.PHONY: fence-proofs fence-proof-copies fence-proof-control
+fence-proofs: fence-proof-fence_3 fence-proof-fence_3_all fence-proof-fence_104 fence-proof-control
+
+fence-proof-copies:
+	rm -rf $(FENCE_PROOFS) && mkdir -p $(FENCE_PROOFS)
+	cp tests/formal/fence/*.sv tests/formal/fence/*.sby $(FENCE_PROOFS)/
+	cd $(FENCE_PROOFS) && python3 $(ROOT)/tests/formal/fence/make_copies.py $(ROOT)/rtl/lira_fence.sv
+
+fence-proof-%: fence-proof-copies
+	cd $(FENCE_PROOFS) && sby -f $*.sby > $*.log 2>&1 || { tail -20 $(FENCE_PROOFS)/$*.log; exit 1; }
+	@echo "fence-proofs: $* passed"
+
+fence-proof-control: fence-proof-copies
+	cd $(FENCE_PROOFS) && ! sby -f fence_control.sby > fence_control.log 2>&1
+	grep -q "Assert failed in miter" $(FENCE_PROOFS)/fence_control.log
+	@echo "fence-proofs: the control mutant failed the miter as expected"
+
 ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
