@@ -483,9 +483,10 @@ following table.
      - The clear follows the crossing of any other core access. It is
        skipped when the core sees the ring reset in its decode cycle, and the
        master repeats the write or reads the counter after the reset. The
-       bench cannot reach the decode-cycle case (Verification Plan, section
-       5), so only equivalence covers that term.
-     - ``ring_reset_during_clear`` (``test=ring_reset``), equiv and rtl
+       decode-cycle case is reached only with one ring cycle cut to a core
+       period (case B7).
+     - ``ring_reset_during_clear``, ``ring_reset_in_decode_cycle``
+       (``test=ring_reset``), equiv and rtl
    * - C5
      - A rebuilt base that differs from release 1.1 in any cell, wire or
        via would turn the metal-only change into a new layout.
@@ -512,3 +513,83 @@ following table.
        decode nets on x2 OR cells, and counters take AND-type drivers when
        the near groups run out of NOR-type cells.
      - runs 20 and 21, sign-off electrical
+
+6. Bench of release 1.2
+=======================
+
+The survivors of two mutant draws on release 1.2's bench were worked through
+as cases (Lira-OCT Verification Plan, section 4.3). No case found a fault in
+the RTL. The cases in which the bench could not see a stated rule are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - An entry held in a pipe's output channel could be dropped by a RESET
+       of its stream, or forget its release, and the bench did not see it.
+       No run held a released operation in the channel at more than a few
+       entries, or parked followers behind it.
+     - medium
+     - A sweep holds a released operation in the channel at each of the 32
+       entries, with a follower behind it and with a RESET of its stream.
+     - offered_entry_sweep (``test=fence``)
+   * - B2
+     - The window's first-zero search over a wrapped run, and one term of
+       its bound mask, were reached only at a few positions, so a wrong end
+       bit or a wrong mask bit left no trace.
+     - medium
+     - Wrapped retires stop at end bits that cover every position in a group
+       and every group, and a lagging base is swept over every LWM bit.
+     - wrap_retires, lagging_base_sweep (``test=window``)
+   * - B3
+     - A merge that always served pipe 0 first passed every run. It gives
+       943 operations per 1,000 cycles in the workload and starves pipe 1
+       under one-sided load, so the Verification Plan's reason for the
+       survivor was wrong.
+     - medium
+     - The bench checks the rate of the Interface Specification, section 11,
+       in a run of its own traffic and that the other pipe's operations leave
+       under one-sided load.
+     - merge_throughput, merge_one_sided (``test=fence``)
+   * - B4
+     - A credit returned at a count of zero could be used one cycle late.
+     - low
+     - Single credits are returned at a count of zero, and ``cpl_valid`` must
+       follow in the next cycle.
+     - credits_from_zero (``test=credits``)
+   * - B5
+     - Bits 10 and 11 of LWM and NEXT were never stored as ones, because no
+       stream passed sequence 2048 between resets.
+     - medium
+     - One stream of each pipe and state bank runs to sequence 2080 and is
+       then reset, so the ABORT range reads the stored values back.
+     - state_word_high_bits (``test=window``)
+   * - B6
+     - STATUS read at the release of a core reset could show core ready and
+       cmd busy during initialization for one cycle.
+     - low
+     - The release is stepped over the eight core cycles of a ring cycle
+       under a STATUS read.
+     - status_at_release (``test=core_reset``)
+   * - B7
+     - The ring reset in the decode cycle of a clear (case C4) was not
+       reached, so the ``~ring_reset_sync`` term of the clear rested on
+       equivalence alone.
+     - medium
+     - One ring cycle of the reset is cut to a core period, so the reset
+       reaches the core one cycle after the request. A copy without the term
+       fails.
+     - ring_reset_in_decode_cycle (``test=ring_reset``)
+   * - B8
+     - ``ring_out_frame`` was not checked during a ring reset.
+     - low
+     - A monitor checks it low from edge 2 of each ring reset to edge R2 of
+       the release.
+     - ``test=ring_reset``, ``test=reset_sweep``
