@@ -12,7 +12,7 @@ index fa674d2..17f8909 100644
        floating_enable[stream] = 1;
        floating_target[stream] = target;
 diff --git a/tb/lira_oct_tb.sv b/tb/lira_oct_tb.sv
-index 99ee8cd..6ff7761 100644
+index 99ee8cd..7f5a8fa 100644
 --- a/tb/lira_oct_tb.sv
 +++ b/tb/lira_oct_tb.sv
 @@ -136,6 +136,7 @@ module lira_oct_tb;
@@ -102,16 +102,60 @@ index 99ee8cd..6ff7761 100644
      traffic_streams.delete();
      for (int i = 0; i < 48; i++) traffic_streams.push_back(i * 7 + 2);
      traffic_fence_percent = 3;
-@@ -1166,6 +1205,8 @@ module lira_oct_tb;
+@@ -1166,12 +1205,28 @@ module lira_oct_tb;
      ring_reset_during_clear();
      settle();
      check_counters();
 +    ring_reset_in_decode_cycle();
 +    check_counters();
++    command_after_abandoned();
      model.check_drained();
    endtask
  
-@@ -1242,6 +1283,131 @@ module lira_oct_tb;
+   // Ring reset in each ring cycle of a counter write carrying a RESET of
+   // stream 5, which is in the traffic. The counter ends cleared or untouched,
+   // depending on when the core saw the reset.
++  // Ring side and ERR_1_1 after a ring reset that cut a counter write
++  task automatic counter_after_ring_reset(input bit [3:0] kind, input bit [7:0] address, output bit [31:0] value);
++    bit [31:0] status;
++
++    ring_idle(12);
++    if (kind == RING_NO_RESPONSE && ring_response_type.size() != 0)
++      bench_fail("counter write answered after the ring reset that took it");
++    ring_read(REG_STATUS, status);
++    if (status[1:0] != 2'b01) bench_fail($sformatf("STATUS %h after a ring reset during a counter write", status));
++    ring_read(address, value);
++    model.counter_read(1, ACK_AHEAD, value);
++  endtask
++
+   task automatic ring_reset_during_clear();
+     int        steps;
+     int        cleared;
+@@ -1179,7 +1234,6 @@ module lira_oct_tb;
+     bit [7:0]  address;
+     bit [31:0] data;
+     bit [31:0] value;
+-    bit [31:0] status;
+ 
+     if (!$value$plusargs("clear_steps=%d", steps)) steps = 14;
+     address = counter_address(1, ACK_AHEAD);
+@@ -1215,14 +1269,7 @@ module lira_oct_tb;
+           ring_reset_pulse(8);
+         end
+       join
+-      ring_idle(12);
+-      if (kind == RING_NO_RESPONSE && ring_response_type.size() != 0)
+-        bench_fail("counter write answered after the ring reset that took it");
+-
+-      ring_read(REG_STATUS, status);
+-      if (status[1:0] != 2'b01) bench_fail($sformatf("STATUS %h after a ring reset during a counter write", status));
+-      ring_read(address, value);
+-      model.counter_read(1, ACK_AHEAD, value);
++      counter_after_ring_reset(kind, address, value);
+       if (kind != RING_NO_RESPONSE && kind != RING_WRITE_RESPONSE)
+         bench_fail($sformatf("counter write during a ring reset answered with type %0d", kind));
+       note($sformatf("ring reset %0d ring cycles into a counter write: response type %0d, ERR_1_1 %0d of %0d",
+@@ -1242,6 +1289,163 @@ module lira_oct_tb;
      if (value != 0) bench_fail($sformatf("ERR_1_1 read %0d after a clear following the ring resets", value));
    endtask
  
@@ -156,7 +200,6 @@ index 99ee8cd..6ff7761 100644
 +    bit [7:0]  address;
 +    bit [31:0] held;
 +    bit [31:0] value;
-+    bit [31:0] status;
 +
 +    address       = counter_address(1, ACK_AHEAD);
 +    first_cleared = -1;
@@ -196,13 +239,7 @@ index 99ee8cd..6ff7761 100644
 +          join
 +        end
 +      join
-+      ring_idle(12);
-+      if (kind == RING_NO_RESPONSE && ring_response_type.size() != 0)
-+        bench_fail("counter write answered after the ring reset that took it");
-+      ring_read(REG_STATUS, status);
-+      if (status[1:0] != 2'b01) bench_fail($sformatf("STATUS %h after a ring reset during a counter write", status));
-+      ring_read(address, value);
-+      model.counter_read(1, ACK_AHEAD, value);
++      counter_after_ring_reset(kind, address, value);
 +
 +      if (value == 0) begin
 +        if (first_cleared < 0) first_cleared = step;
@@ -240,10 +277,49 @@ index 99ee8cd..6ff7761 100644
 +    clear_counter(1, ACK_AHEAD);
 +  endtask
 +
++  // A RESET is written right after a ring reset, while the abandoned ENABLE
++  // still waits for ENABLE_ALL. Its WRITE response may come only once the core
++  // has taken it, so its ABORT must follow.
++  task automatic command_after_abandoned();
++    int        stream;
++    bit [23:0] first;
++
++    stream = 420;
++    hold_peer(stream);
++    first = peer_seen[stream];
++    for (int i = 0; i < 4; i++) send_op(stream, 0);
++    wait_seen(stream, int'(first) + 4);
++
++    // ENABLE of stream 5 cut by a ring reset while it waits
++    stream_command(OPCODE_ENABLE_ALL, 0);
++    fork
++      begin
++        bit [3:0]  kind;
++        bit [31:0] data;
++        model.command_issued(OPCODE_ENABLE, 9'd5);
++        ring_access(RING_WRITE, REG_STREAM_CMD, {13'd0, 3'(OPCODE_ENABLE), 16'd5}, kind, data);
++        if (kind != RING_NO_RESPONSE) bench_fail($sformatf("command interrupted by a ring reset answered with type %0d", kind));
++      end
++      begin
++        repeat (12) @(negedge clk_ring);
++        ring_reset_pulse(8);
++      end
++    join
++
++    // RESET while ENABLE_ALL still runs
++    ring_idle(3);
++    stream_command(OPCODE_RESET, stream);
++    wait_lwm(stream, int'(first) + 4, 400);
++    peer_release(stream);
++    wait_command_idle();
++    drain();
++    check_ring_errors();
++  endtask
++
    // ===========================================================================
    // reset_sweep: minimum-length resets in each cycle of a ring access
    // ===========================================================================
-@@ -1255,6 +1421,7 @@ module lira_oct_tb;
+@@ -1255,6 +1459,7 @@ module lira_oct_tb;
  
      if (!$value$plusargs("steps=%d", steps)) steps = 20;
      start_up(16);
@@ -251,7 +327,7 @@ index 99ee8cd..6ff7761 100644
      stream_a = 42;
      stream_b = 43;
      traffic_streams.delete();
-@@ -1367,6 +1534,16 @@ module lira_oct_tb;
+@@ -1367,6 +1572,20 @@ module lira_oct_tb;
      stored_region(stream_of(0, 13));
      stored_region(stream_of(1, 13));
  
@@ -264,11 +340,15 @@ index 99ee8cd..6ff7761 100644
 +      wrap_retires(stream_of(0, 151));
 +      wrap_retires(stream_of(1, 151));
 +    join
++    fork
++      wrap_group_starts(stream_of(0, 152));
++      wrap_group_starts(stream_of(1, 152));
++    join
 +
      // Back-to-back on streams of one state bank, then of both banks
      for (int i = 0; i < 4; i++) bank_streams[i] = stream_of(0, 20 + 2 * i);
      for (int i = 0; i < 4; i++) for (int k = 0; k < 12; k++) send_op(bank_streams[i], 0);
-@@ -1378,9 +1555,65 @@ module lira_oct_tb;
+@@ -1378,9 +1597,65 @@ module lira_oct_tb;
      for (int k = 1; k <= 12; k++) for (int i = 0; i < 4; i++) send_ack(bank_streams[i], 24'(k), 24'd0, 0);
      drain();
      check_counters();
@@ -334,7 +414,7 @@ index 99ee8cd..6ff7761 100644
    // Full window, stall and release. A lagging selective base whose 40 bits
    // behind the LWM would alias onto sequences 216 to 255 if not masked.
    task automatic full_window(int full);
-@@ -1490,6 +1723,86 @@ module lira_oct_tb;
+@@ -1490,6 +1765,118 @@ module lira_oct_tb;
      end
    endtask
  
@@ -418,10 +498,42 @@ index 99ee8cd..6ff7761 100644
 +    end
 +  endtask
 +
++  // Wrapped runs that stop at the first bit of groups 1 to 15. The run starts
++  // one bit above its stop, so every other bit of the stop's group is set and
++  // the search over the whole bitmap must return bit 0 of that group.
++  task automatic wrap_group_starts(int stream);
++    int lwm;
++    lwm = int'(peer_lwm[stream]);
++    for (int group = 1; group < 16; group++) begin
++      int stop_bit;
++      int start;
++      int last;
++      stop_bit = 16 * group;
++      start    = lwm + (stop_bit + 1 - lwm % 256 + 256) % 256;
++      last     = start + 255;
++
++      // LWM moved one bit above the stop
++      if (start != lwm) begin
++        send_ops_paced(stream, start - lwm);
++        wait_seen(stream, start, 4000);
++        send_ack(stream, 24'(start), 24'd0, 0);
++        wait_lwm(stream, start);
++      end
++
++      // One cumulative retire across bit 255
++      send_ops_paced(stream, last - start);
++      wait_seen(stream, last, 4000);
++      send_ack(stream, 24'(last), 24'd0, 0);
++      wait_lwm(stream, last);
++      if (peer_lwm[stream] != 24'(last)) return;
++      lwm = last;
++    end
++  endtask
++
    // ===========================================================================
    // errors: stale, duplicate, ahead and disabled events, counted exactly
    // ===========================================================================
-@@ -1960,6 +2273,122 @@ module lira_oct_tb;
+@@ -1960,6 +2347,178 @@ module lira_oct_tb;
      drain();
    endtask
  
@@ -497,63 +609,121 @@ index 99ee8cd..6ff7761 100644
 +    wait_lwm(other, int'(other_first) + 2);
 +  endtask
 +
-+  // The released operation is placed at every entry in turn. One waiting
-+  // fence and its followers hold the entries below it, one more each round.
-+  task automatic offered_entry_sweep(int pipe);
-+    int        leader;
-+    int        held;
-+    int        other;
++  // Stream reset while its fenced operation is parked and a direct operation
++  // of another stream waits in the output channel. The parked operation takes
++  // the entry that the release just before has left, so the channel's entry
++  // index equals it, and the entry must be dropped all the same.
++  task automatic reset_beside_direct(int position, int leader, int stream, int filler);
++    bit [23:0] leader_first;
++    bit [23:0] first;
++    bit [23:0] seen_before;
++
++    leader_first = peer_seen[leader];
++    first        = peer_seen[stream];
++
++    // Fence release through the buffer
++    send_op(leader, 0);
++    wait_seen(leader, int'(leader_first) + 1);
++    send_op(leader, 1);
++    wait_cycles(20);
++    send_ack(leader, leader_first + 24'd1, leader_first + 24'd1, 0);
++    wait_seen(leader, int'(leader_first) + 2);
++    wait_cycles(10);
++
++    // Fenced operation parks in the freed entry
++    send_op(stream, 0);
++    wait_seen(stream, int'(first) + 1);
++    send_op(stream, 1);
++    wait_cycles(20);
++
++    // Direct operation held in the output channel
++    hold_op_out(filler);
++    send_op(filler, 0);
++    wait_cycles(20);
++
++    // Reset with the channel still full
++    seen_before = model.next_seen[stream];
++    stream_command(OPCODE_RESET, stream);
++    wait_lwm(stream, int'(first) + 2, 600);
++    sink_mode = 0;
++    wait_cycles(30);
++    if (model.next_seen[stream] != seen_before)
++      bench_fail($sformatf("stream %0d: operation parked at entry %0d left op_out after its RESET", stream, position));
++
++    // The stream runs on after the reset
++    send_op(stream, 0);
++    wait_seen(stream, int'(first) + 3, 400);
++    if (peer_seen[stream] != first + 24'd3)
++      note($sformatf("stream %0d stuck after a RESET that left entry %0d parked", stream, position));
++  endtask
++
++  // An entry at every position in turn, with a waiting fence and its
++  // followers holding the entries below, one more each round. The offered
++  // sweep holds a released operation in the output channel at that entry,
++  // the direct sweep parks an operation there beside a direct one.
++  task automatic entry_sweep(int pipe, bit direct);
++    int        first_local;
++    int        blocker;
++    int        second;
++    int        third;
 +    int        filler;
 +    int        errors_before;
 +    int        blockers;
-+    bit [23:0] leader_first;
++    bit [23:0] blocker_first;
 +
-+    leader = stream_of(pipe, 60);
-+    held   = stream_of(pipe, 61);
-+    other  = stream_of(pipe, 62);
-+    filler = stream_of(pipe, 63);
-+    hold_peer(leader);
-+    hold_peer(held);
-+    hold_peer(other);
-+    leader_first = peer_seen[leader];
-+    send_op(leader, 0);
-+    wait_seen(leader, int'(leader_first) + 1);
++    first_local = direct ? 90 : 60;
++    blocker     = stream_of(pipe, first_local);
++    second      = stream_of(pipe, first_local + 1);
++    third       = stream_of(pipe, first_local + 2);
++    filler      = stream_of(pipe, first_local + 3);
++    hold_peer(blocker);
++    hold_peer(second);
++    hold_peer(third);
++    blocker_first = peer_seen[blocker];
++    send_op(blocker, 0);
++    wait_seen(blocker, int'(blocker_first) + 1);
 +
 +    // A failed step leaves operations owed, and the sweep stops there
 +    errors_before = bench_errors + model.errors;
 +    blockers      = 0;
 +    for (int position = 0; position < 32 && bench_errors + model.errors == errors_before; position++) begin
 +      if (position > 0) begin
-+        send_op(leader, position == 1);
++        send_op(blocker, position == 1);
 +        blockers++;
 +        wait_cycles(15);
 +      end
-+      follower_behind_offered(position, held, filler);
-+      if (bench_errors + model.errors == errors_before) reset_behind_offered(position, held, other, filler);
++      if (direct) begin
++        reset_beside_direct(position, second, third, filler);
++      end else begin
++        follower_behind_offered(position, second, filler);
++        if (bench_errors + model.errors == errors_before) reset_behind_offered(position, second, third, filler);
++      end
 +    end
 +
 +    // Fence and its followers leave in order
-+    send_ack(leader, leader_first + 24'd1, leader_first + 24'd1, 0);
-+    wait_seen(leader, int'(leader_first) + 1 + blockers, 1000);
-+    peer_release(leader);
-+    peer_release(held);
-+    peer_release(other);
++    send_ack(blocker, blocker_first + 24'd1, blocker_first + 24'd1, 0);
++    wait_seen(blocker, int'(blocker_first) + 1 + blockers, 1000);
++    peer_release(blocker);
++    peer_release(second);
++    peer_release(third);
 +    drain();
 +  endtask
 +
    task automatic test_fence();
      start_up(64);
      peer_on = 1;
-@@ -1971,6 +2400,8 @@ module lira_oct_tb;
+@@ -1971,6 +2530,10 @@ module lira_oct_tb;
      fence_unit(1, 150);
      reset_while_offered(0);
      reset_while_offered(1);
-+    offered_entry_sweep(0);
-+    offered_entry_sweep(1);
++    entry_sweep(0, 0);
++    entry_sweep(1, 0);
++    entry_sweep(0, 1);
++    entry_sweep(1, 1);
  
      // Mixed fences on both pipes with random backpressure
      traffic_streams.delete();
-@@ -1983,9 +2414,84 @@ module lira_oct_tb;
+@@ -1983,9 +2546,84 @@ module lira_oct_tb;
      settle();
      sink_mode = 0;
      check_counters();
@@ -638,7 +808,7 @@ index 99ee8cd..6ff7761 100644
    // Protocol model trace messages_reset_stale_release_point. A released fenced
    // operation is held on op_out while the stream is reset again and again with
    // operations arriving, then the operations still owed must leave in order
-@@ -2154,9 +2660,41 @@ module lira_oct_tb;
+@@ -2154,9 +2792,41 @@ module lira_oct_tb;
      wait_cycles(300);
      settle();
      check_counters();
@@ -680,7 +850,7 @@ index 99ee8cd..6ff7761 100644
    // ===========================================================================
    // credits: completions held without credits, and the credit register
    // ===========================================================================
-@@ -2184,6 +2722,7 @@ module lira_oct_tb;
+@@ -2184,6 +2854,7 @@ module lira_oct_tb;
      settle();
      check_counters();
      check_credit_register();
@@ -688,7 +858,7 @@ index 99ee8cd..6ff7761 100644
  
      // Credit count up to the receiver's limit of 255
      credits_owed = 255 - model.credits;
-@@ -2198,6 +2737,59 @@ module lira_oct_tb;
+@@ -2198,6 +2869,59 @@ module lira_oct_tb;
      model.check_drained();
    endtask
  
@@ -748,7 +918,7 @@ index 99ee8cd..6ff7761 100644
    // ===========================================================================
    // random: mixed traffic, backpressure, credit gaps and stream commands
    // ===========================================================================
-@@ -2255,13 +2847,13 @@ module lira_oct_tb;
+@@ -2255,13 +2979,13 @@ module lira_oct_tb;
      case (test_name)
        "workload":     begin cycle_limit = 30000;  test_workload();     end
        "latency":      begin cycle_limit = 20000;  test_latency();      end
@@ -762,12 +932,12 @@ index 99ee8cd..6ff7761 100644
        "errors":       begin cycle_limit = 160000; test_errors();       end
 -      "fence":        begin cycle_limit = 40000;  test_fence();        end
 -      "stream_reset": begin cycle_limit = 60000;  test_stream_reset(); end
-+      "fence":        begin cycle_limit = 150000; test_fence();        end
++      "fence":        begin cycle_limit = 240000; test_fence();        end
 +      "stream_reset": begin cycle_limit = 130000; test_stream_reset(); end
        "credits":      begin cycle_limit = 50000;  test_credits();      end
        "random":       begin cycle_limit = 50000;  test_random();       end
        default:        bench_fail($sformatf("unknown test %s", test_name));
-@@ -2299,6 +2891,7 @@ module lira_oct_tb;
+@@ -2299,6 +3023,7 @@ module lira_oct_tb;
      credits_owed          = 0;
      initial_credits       = 0;
      credit_in_reset       = 0;
