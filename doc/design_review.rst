@@ -517,8 +517,8 @@ following table.
 6. Bench of release 1.2
 =======================
 
-The survivors of two mutant draws on release 1.2's bench were worked through
-as cases (Lira-OCT Verification Plan, section 4.3). No case found a fault in
+The survivors of three mutant draws on release 1.2's bench were worked
+through as cases (Lira-OCT Verification Plan, section 4.3). No case found a fault in
 the RTL. The cases in which the bench could not see a stated rule are given
 in the following table.
 
@@ -593,3 +593,18 @@ in the following table.
      - A monitor checks it low from edge 2 of each ring reset to edge R2 of
        the release.
      - ``test=ring_reset``, ``test=reset_sweep``
+   * - B9
+     - A RESET could keep a parked entry whose index equals that of a direct
+       operation held in the output channel, and the bench did not see it.
+     - medium
+     - A sweep parks an operation at each entry beside a direct operation in
+       the channel and resets its stream.
+     - direct sweep (``test=fence``)
+   * - B10
+     - The acknowledge of a command that a ring reset abandoned could answer
+       the next command, which would then never be carried out. No run wrote
+       a command right after an abandoned one.
+     - medium
+     - A RESET is written right after an abandoned ENABLE, and its ABORT must
+       follow its WRITE response.
+     - command_after_abandoned (``test=ring_reset``)

@@ -306,6 +306,8 @@ moves one pin to the wrong edge and must make it fail.
 The targets of the project's Makefile are listed in the following table. Each
 flow stage reruns only when the SHA-256 of its inputs, its command or the
 previous stage's stamp has changed. Stamps are kept in ``build/lira_oct/stamps``.
+The hash takes the platform copy by its absolute path, so a checkout in
+another folder reruns every stage from synthesis.
 
 =======================  ===========================================================
 Target                   Work
@@ -320,6 +322,9 @@ Target                   Work
                          ``build/views`` (Lira-OCT Integration Notes, section 2)
 ``integration-check``    two abstracts on the NIC's grid with buses on the
                          reserved tracks, and its two failing placements
+``ci``                   the test command: bench, coverage and mutants of release
+                         1.2, the check scripts' failing cases, then ``ci-flow``,
+                         ``early`` and ``ci-integration`` on the base
 ``ci-flow``              the flow through legalized placement, then the floorplan
                          check on the good and the moved-pin database
 ``check-floorplan``      the floorplan check on ``3_place.odb``
@@ -330,7 +335,10 @@ Target                   Work
 ``eco-rtl``              the patches of ``eco/`` applied to a copy of the sources
 ``eco-synth``            the flow's synthesis of that copy
 ``base-digest``          the rebuilt base against ``eco/base_1_1.digest``
-``metal-eco``            the metal-only change of release 1.2 (section 7.5)
+``metal-eco``            the metal-only change of release 1.2 (section 7.5), rerun
+                         only when the RTL patch or its own scripts change
+``fence-proofs``         the proofs of two fence-unit mutants and their control
+                         mutant, outside CI
 ``report-clear-paths``   worst setup, hold and slew through the change's new nets
 ``signoff``              the base and its ECO from an empty build folder, the
                          digest, the metal-only change, the views, the floorplan

@@ -109,11 +109,15 @@ spare groups near the counters          g6_3, g6_4, g7_3 and g7_4 gave up their 
                                         non-inverting 2-input cells, three of them their
                                         AOI/OAI cells; a later fix near the core port
                                         takes cells from groups 30 um away or more
-ring reset in the clear's decode cycle  cannot be reached in simulation; only equivalence
-                                        covers the ``~ring_reset_sync`` term of the clear
-                                        (Lira-OCT Verification Plan, section 5)
-a second mutant draw                    ``--seed 7``, run once: 23 of 30 caught in the
-                                        all class, 7 survivors in release 1.1 logic
+ring reset in the clear's decode cycle  reached only with one ring cycle cut to a core
+                                        period (section 1.6); at the specified period
+                                        only equivalence covers the ``~ring_reset_sync``
+                                        term of the clear
+mutant survivors                        after the bench of section 1.6: default draw 1,
+                                        ``--seed 7`` 5 and ``--seed 23`` 3, each with a
+                                        verdict in the Verification Plan, section 4.3;
+                                        three verdicts rest on written proofs and two on
+                                        fence proofs that assume the unit's input rules
 repeated code                           the ECO's path walking and port-register search
                                         stay as they are, since the base must rebuild as
                                         released; ``eco/metal_eco.tcl`` repeats about 12
@@ -143,6 +147,44 @@ same change on run 19's base. CI (``.ci/run`` in a fresh clone with an empty
 HOME and ``NUM_CORES=4``) passed in 174 s at ``db076e5`` with run 23 beside
 it, and in 175 s at ``0bd56f2``, the commit that records run 23, on an
 otherwise idle machine.
+
+1.6 Bench after the release
+---------------------------
+
+The bench of release 1.2 was extended after run 23, at commits ``480d6f0``
+and ``a654c10``, which change no RTL, flow script or constraint. The tests
+are the patch ``eco/mutant_tests_bench.patch``, which ``make eco-rtl`` applies
+after release 1.2's own bench patch, and are listed in the Lira-OCT
+Verification Plan, section 3.3. The metal-only stage now depends on the RTL
+patch and its own scripts only. Rebuilt on run 23's base at ``55a6519`` (run
+25), it gave a changed database with the digest of runs 22 and 23, and with
+the bench patch it was up to date. The results at ``a654c10`` are given in
+the following table.
+
+==========================================  ==================  ==========================  ====
+Figure                                      Target              Measured                    Run
+==========================================  ==================  ==========================  ====
+mutants, default draw, all / control        26 / 14             30 of 30 / 19 of 20         28
+mutants, ``--seed 7``, all / control        26 / 14             27 of 30 / 18 of 20         28
+mutants, ``--seed 23``, fresh, run once     26 / 14             26 of 30 / 18 of 20         26
+mutants, ``--seed 23`` with its tests       26 / 14             29 of 30 / 18 of 20         28
+coverage lines / branches                   90% / 90%           845 of 847 / 376 of 379     28
+ring-reset arm of the core port's decode    reached             reached, caught             28
+bench ack and op per 1,000 cycles, latency  666, 999, 8         666, 999, 8                 28
+all runs, simulator CPU time                under 40 s          4.9 to 5.7 s                28
+bench, gatesim, coverage, mutants           pass                pass (4 checks), 24 of 24   29
+                                                                gate-level runs
+CI, fresh clone, empty HOME, 4 threads      about 20 min        1,081 s (18 min)            30
+==========================================  ==================  ==========================  ====
+
+Run 29 was ``signoff run signoff/lira_oct_eco.toml --only
+bench,gatesim,coverage,mutants --record`` at ``a654c10`` on run 23's build,
+and ended with ``SIGNOFF PARTIAL``, as every ``--only`` run does. Its record
+left ``runs/signoff.csv`` unchanged, since the bench figures did not move.
+Run 27 was the same at ``480d6f0``. CI again runs the flow through placement
+of the base, the floorplan check, ``signoff run --early`` and the two-copy
+integration check (``make ci``), which release 1.2 had left to ``make
+signoff``.
 
 2. Release 1.1
 ==============

@@ -23,11 +23,14 @@ File                              Content
 ``design.json``                   sources, clocks, resets and the runs
 ``eco/error_clear_rtl.patch``     RTL change of release 1.2 (error-counter clear)
 ``eco/error_clear_bench.patch``   testbench and model change of release 1.2
+``eco/mutant_tests_bench.patch``  tests for the mutant survivors and the ring-reset
+                                  arm of the core port (section 3.3)
+``tests/formal/fence/``           proofs of two fence-unit mutants (section 4.3)
 ================================  ===================================================
 
-The release 1.1 sources are kept unchanged. The build applies both patches to
-a copy of them, and the release 1.2 results of section 4 are taken on that
-copy.
+The release 1.1 sources are kept unchanged. The build applies the three
+patches to a copy of them, in the order of the table, and the results of
+section 4 are taken on that copy.
 
 1.1 Clocks and resets
 ---------------------
@@ -39,6 +42,12 @@ judged before a reset has acted. Every run starts with both resets held for
 their minimum length of 8 ``clk_ring`` cycles, waits for ``core ready`` in
 ``STATUS`` and enables every stream with ``ENABLE_ALL``. The bench keeps
 ``scan_en`` and ``test_mode`` at 0, so only the func mode is simulated.
+
+One test leaves the 10 ns ring period. ring_reset_in_decode_cycle cuts one
+ring cycle, from edge 0 to edge 1 of a ring reset, to one core period, so
+that a reset launched one ring edge after a request reaches the core one
+core cycle after it (section 3.3). Every other ring cycle of every run is
+10 ns.
 
 Inputs change just after a falling edge and outputs are sampled at a falling
 edge. A transfer is counted when valid and ready are both high at that point,
@@ -107,7 +116,10 @@ Specification, section 10). The model handles this as follows.
   Acknowledgments in flight around it must not leave bits set, and the bench
   holds back the peer of the stream while an enable is in flight.
 * ENABLE_ALL. The bench waits until ``cmd busy`` reads 0 and a quiet point has
-  passed before it sends traffic.
+  passed before it sends traffic, except in enable_all_in_traffic, where the
+  command sweeps streams that carry traffic. An enable that leaves a settled
+  enable bit as it is does not mark the stream's pending operations as
+  possibly discarded.
 
 Counters that such an event may or may not have touched are kept as a range.
 Runs that check counters exactly do so only where the range is a single value.
@@ -179,28 +191,28 @@ operation accepted.
      - 24 single acknowledgments of three shapes on streams of both pipes, each alone.
      - latency
    * - test=core_reset
-     - Core reset in mid-traffic with both sources offering and credit pulses during the reset. Core registers answer ERROR in reset and initialization. Offers in the first cycle after release, old acknowledgments and operations while every stream is disabled, parked entries with low release points, both resets together, then each of the 512 streams once. Counter writes in reset and initialization (refused_write, section 3.2).
+     - Core reset in mid-traffic with both sources offering and credit pulses during the reset. Core registers answer ERROR in reset and initialization. Offers in the first cycle after release, old acknowledgments and operations while every stream is disabled, parked entries with low release points, both resets together, then each of the 512 streams once. Counter writes in reset and initialization (refused_write, section 3.2). STATUS read at the release of a core reset in each phase of a ring cycle (status_at_release, section 3.3).
      - R7, R8, R15, Interface Specification sections 7.4 and 8.2
    * - test=ring_reset
-     - Ring reset in mid-traffic with a read in flight and a frame started inside the reset. Register map (the write of 0 to ``ERR_0_0`` is now a clear), forwarding, and short, long and busy-time frames. A command written while ENABLE_ALL is busy, then the same command abandoned by a ring reset while it waits. Ring resets during a clear (ring_reset_during_clear, section 3.2).
-     - R8, Interface Specification sections 6, 7.4 and 9.3
+     - Ring reset in mid-traffic with a read in flight and a frame started inside the reset. Register map (the write of 0 to ``ERR_0_0`` is now a clear), forwarding, and short, long and busy-time frames. A command written while ENABLE_ALL is busy, then the same command abandoned by a ring reset while it waits. Ring resets during a clear (ring_reset_during_clear, section 3.2), a ring reset in the decode cycle of a clear (ring_reset_in_decode_cycle) and a command right after one that a ring reset abandoned (section 3.3). ``ring_out_frame`` is watched through every ring reset.
+     - R8, Interface Specification sections 6, 7.4, 9.3 and 9.7
    * - test=reset_sweep
-     - Core, ring and both resets at the minimum length, each started in 20 positions of a ring access (a read or a STREAM_CMD write), with traffic running into the reset.
+     - Core, ring and both resets at the minimum length, each started in 20 positions of a ring access (a read or a STREAM_CMD write), with traffic running into the reset. ``ring_out_frame`` is watched through every ring reset.
      - R7, R8
    * - test=window
-     - On each pipe a full window with stall and release, a lagging selective base at 256 outstanding and a retire of 256 at once. Holes in every bitmap bank on 32 streams whose local numbers differ in one bit. Back-to-back acknowledgments on one stream and on streams of one and of both state banks. Retires that stop below stored bits, runs of every length below 16 and into every group, and stored regions over every bit position.
+     - On each pipe a full window with stall and release, a lagging selective base at 256 outstanding and a retire of 256 at once. Holes in every bitmap bank on 32 streams whose local numbers differ in one bit. Back-to-back acknowledgments on one stream and on streams of one and of both state banks. Retires that stop below stored bits, runs of every length below 16 and into every group, and stored regions over every bit position. Streams of each state bank past sequence 2048, a lagging base at every LWM bit, and retires that wrap past bit 255 and stop at chosen bits (section 3.3).
      - R13, R14
    * - test=errors
      - Stale, duplicate, ahead and out-of-window acknowledgments, the 2^23 boundary, a burst on both pipes, an ahead selective bit in each of the 64 positions for bases at, far above and behind the LWM, and disabled streams. Every counter is checked exactly. Then the clear tests clear_each_counter, clear_with_command_data, read_after_clear and clear_sweep (section 3.2).
      - R9, Interface Specification section 7.4
    * - test=fence
-     - On each pipe, twice: 32 fenced operations on 32 streams while the issue runs on, a fenced operation whose predecessor retires while it waits on the full unit, one fence whose followers fill the unit, and releases under op_out backpressure. Then a RESET while a released operation waits on op_out, and mixed fences.
+     - On each pipe, twice: 32 fenced operations on 32 streams while the issue runs on, a fenced operation whose predecessor retires while it waits on the full unit, one fence whose followers fill the unit, and releases under op_out backpressure. Then a RESET while a released operation waits on op_out, and mixed fences. A released operation held in the output channel at each of the 32 entries, a stream reset beside a direct operation in the channel at each entry, and the merge at full rate and under one-sided load (section 3.3).
      - R1, R2, R3
    * - test=stream_reset
-     - On each pipe a RESET with parked operations, operations in issue and acknowledgments buffered. An offered operation held across a RESET of its stream, DISABLE and ENABLE in mid-traffic, two RESETs in a row and ENABLE_ALL on enabled streams. The two protocol model traces of ``tests/cases/murphi`` as directed cases (section 3.1).
+     - On each pipe a RESET with parked operations, operations in issue and acknowledgments buffered. An offered operation held across a RESET of its stream, DISABLE and ENABLE in mid-traffic, two RESETs in a row and ENABLE_ALL on enabled streams. The two protocol model traces of ``tests/cases/murphi`` as directed cases (section 3.1). ENABLE_ALL in traffic and after DISABLEs (section 3.3).
      - R6, protocol model traces
    * - test=credits
-     - Completions held without credits until the buffer and the acknowledgment input fill, then drained. The count raised to 255.
+     - Completions held without credits until the buffer and the acknowledgment input fill, then drained. The count raised to 255. Single credits returned at a count of zero (section 3.3).
      - R7
    * - test=random +seed=1
      - Random streams, fences, rates, backpressure, credit gaps, stream resets and stale acknowledgments.
@@ -215,8 +227,10 @@ activity for power. ``ack_latency_cycles`` comes from test=latency only and is
 counted from the edge of the ``ack_in`` transfer to the first edge at which
 ``cpl_valid`` is sampled high.
 
-The watchdogs of test=errors and test=ring_reset were raised for the clear
-tests, from 30,000 to 160,000 cycles and from 50,000 to 100,000 cycles.
+Each run has a watchdog of about three times its length. The tests of
+section 3.3 raised those of test=core_reset to 75,000 cycles, test=ring_reset
+to 150,000, test=window to 220,000, test=fence to 240,000 and
+test=stream_reset to 130,000.
 
 3.1 Protocol model traces
 -------------------------
@@ -306,16 +320,130 @@ that carry no other traffic, one enabled and idle, the other disabled.
        among the 14 steps, and a clear after the last reset must be answered
        normally and read 0.
 
+3.3 Tests for mutant survivors
+------------------------------
+
+The tests of the following table were written for the survivors of the
+default draw and of the ``--seed 7`` draw, and the last three for those of
+the fresh draw ``--seed 23`` after it was taken (section 4.3). Each was seen
+failing on the mutant or fault of its last column and passing without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 48 20
+
+   * - Test
+     - Run
+     - Stimulus and check
+     - Seen failing on
+   * - offered_entry_sweep
+     - test=fence, both pipes
+     - A waiting fence and its followers hold the entries below, one more
+       each round, while a released fenced operation is held in the pipe's
+       output channel at each entry from 0 to 31. A follower that parks behind
+       it must leave right after it (follower_behind_offered). After a RESET
+       of its stream, a fenced operation of another stream must leave once its
+       LWM reaches it (reset_behind_offered).
+     - default mutant 94, seed 7 mutant 29
+   * - merge_throughput
+     - test=fence
+     - Traffic spread over both pipes, no fence, ``op_out_ready`` high. At
+       least 990 operations per 1,000 cycles must leave.
+     - default mutant 107 (943)
+   * - merge_one_sided
+     - test=fence, both pipes
+     - One pipe loaded without a break and ``op_out_ready`` high one cycle in
+       four. Direct and released operations of the other pipe must still
+       leave within 2,000 cycles (48 to 52 without the mutant).
+     - default mutant 107
+   * - wrap_retires
+     - test=window, both pipes
+     - 18 retires whose run wraps past bit 255 and stops at end bits that
+       cover every position in a group and every group, bit 142 among them.
+       Half retire with one cumulative sequence, the others store the bits
+       above the wrap first and close the run with a selective part based
+       below bit 255.
+     - default mutant 16
+   * - lagging_base_sweep
+     - test=window, both pipes
+     - With a full window the LWM steps once around the bitmap, each step
+       acknowledged through a selective base 1 to 63 sequences behind it. The
+       bits behind the LWM must stay clear.
+     - default mutant 23
+   * - state_word_high_bits
+     - test=window
+     - One stream of each pipe and state bank runs to sequence 2080, with a
+       fence every 64 operations, so bits 10 and 11 of NEXT and LWM are stored
+       as ones and read back. Each stream is then reset with 5 operations
+       outstanding and its ABORT range checked.
+     - seed 7 mutant 9
+   * - enable_all_in_traffic
+     - test=stream_reset
+     - ENABLE_ALL during traffic on both pipes loses no operation. Streams 0,
+       1, 510 and 511 are disabled, their operations counted as disabled,
+       and after a second ENABLE_ALL stamped again.
+     - a scratch bench that disabled stream 320 before ENABLE_ALL
+   * - credits_from_zero
+     - test=credits
+     - Credits are held while 40 completions wait, until the count is 0. Single
+       credits and runs of 2 to 5 are then returned, and ``cpl_valid`` must be
+       high in the cycle after each credit that arrives at a count of zero
+       (Interface Specification, section 5.2).
+     - seed 7 mutant 6
+   * - status_at_release
+     - test=core_reset
+     - Eight core resets, released in each core cycle of a ring cycle, each
+       under a STATUS read whose response samples the first ring edge after
+       the release. Core ready and cmd busy must read 0.
+     - seed 7 mutant 14 (phase 4)
+   * - ring_out_frame watch
+     - test=ring_reset, test=reset_sweep
+     - ``ring_out_frame`` must be low at every falling ring edge from edge 2 of
+       a ring reset to edge R2 of its release (Interface Specification,
+       section 9.7).
+     - a copy of the RTL without the ring reset of the frame register
+   * - ring_reset_in_decode_cycle
+     - test=ring_reset
+     - Writes to ``ERR_1_1`` with a ring reset 0, 1, 2 and more ring cycles
+       after the first byte, first with the normal ring clock and then with
+       the cycle from edge 0 to edge 1 of the reset cut to one core period. No
+       response may follow the reset, ``STATUS`` must read ready and idle,
+       ``ERR_1_1`` must read 0 or its old count with every untouched step
+       before every cleared one, and the first cleared step must come exactly
+       one step later with the cut cycle (8 and 9).
+     - a copy of the RTL without the ``~ring_reset_sync`` term of the clear
+   * - wrap_group_starts
+     - test=window, both pipes
+     - Wrapped retires that stop at bit 0 of groups 1 to 15, each started one
+       bit above its stop, checked against the model's RETIRE range.
+     - seed 23 mutant 30
+   * - direct sweep (reset_beside_direct)
+     - test=fence, both pipes
+     - At each entry from 0 to 31 a fenced operation parks in the entry that a
+       release has just left, a direct operation of another stream is held in
+       the output channel, and the parked stream is reset. The parked
+       operation must never leave, and the stream's next operation must
+       (Interface Specification, section 8.1).
+     - seed 23 mutant 15, and a bad sequence that released the parked
+       operation before the reset
+   * - command_after_abandoned
+     - test=ring_reset
+     - An ENABLE waiting behind ENABLE_ALL is cut by a ring reset, and a RESET
+       of stream 420 is written right after. The ENABLE gets no response, and
+       the RESET's ABORT must follow its WRITE response (Interface
+       Specification, sections 7.3 and 9.3).
+     - seed 23 mutant 9
+
 4. Results
 ==========
 
 4.1 Runs on the RTL
 -------------------
 
-The results of sections 4.1 to 4.3 were taken on the release 1.2 RTL (the
-patched copy of section 1) with
-``signoff run --only design,bench,coverage,mutants``. The checks gave the
-results of the following table.
+The results of sections 4.1 to 4.3 were taken at commit ``a654c10`` on the
+patched copy of section 1 with ``signoff run --only
+design,bench,coverage,mutants``. The checks gave the results of the
+following table.
 
 ==========  ============  ======
 Check       Items passed  Result
@@ -327,32 +455,34 @@ mutants     2 of 2        pass
 ==========  ============  ======
 
 Every run printed BENCH PASS, with the cycles and simulator CPU time of the
-following table.
+following table (a bench-only run at 1 thread on an otherwise idle machine).
 
 =====================  ======  ===========  ========
 Run                    Result  Cycles       CPU time
 =====================  ======  ===========  ========
-test=workload          pass    10,091       0.10 s
-test=latency           pass    5,179        0.03 s
-test=core_reset        pass    18,227       0.23 s
-test=ring_reset        pass    33,307       0.30 s
-test=reset_sweep       pass    83,707       0.57 s
-test=window            pass    40,083       0.37 s
-test=errors            pass    54,459       0.38 s
-test=fence             pass    19,451       0.28 s
-test=stream_reset      pass    34,043       0.26 s
-test=credits           pass    9,131        0.07 s
-test=random +seed=1    pass    14,571       0.14 s
-test=random +seed=2    pass    12,899       0.13 s
-total                          335,148      2.86 s
+test=workload          pass    10,091       0.22 s
+test=latency           pass    5,179        0.08 s
+test=core_reset        pass    23,763       0.24 s
+test=ring_reset        pass    52,158       0.59 s
+test=reset_sweep       pass    83,707       0.73 s
+test=window            pass    82,787       0.91 s
+test=errors            pass    54,459       0.71 s
+test=fence             pass    79,219       0.73 s
+test=stream_reset      pass    42,011       0.33 s
+test=credits           pass    9,787        0.09 s
+test=random +seed=1    pass    14,571       0.13 s
+test=random +seed=2    pass    12,899       0.12 s
+total                          470,681      4.88 s
 =====================  ======  ===========  ========
 
-The clear tests lengthened test=errors from 11,963 to 54,459 cycles and
-test=ring_reset from 15,563 to 33,307 cycles. Every other run takes the same
-number of cycles as in release 1.1. All runs together took 2.86 s, against
-3.3 s in release 1.1.
+The tests of section 3.3 lengthened six runs and left test=workload,
+test=latency, test=reset_sweep, test=errors and the random runs at their
+cycle counts. The CPU time of the same runs varies by up to half between
+runs on this machine: three runs at ``a654c10`` took 4.88, 5.66 and 5.72 s,
+and the same bench before the last three tests took 3.30 s. Every figure is
+far below the specification's 40 s.
 
-The figures are unchanged from release 1.1, as shown in the following table.
+The figures are unchanged, as shown in the following table.
 
 ======================  ========  ===========
 Figure                  Measured  Limit
@@ -383,9 +513,13 @@ The clear tests printed the results of the following table.
    * - ring_reset_during_clear
      - No step received a response. ``ERR_1_1`` was untouched in steps 0 to 7
        and cleared in steps 8 to 13 (6 cleared, 8 untouched).
+   * - ring_reset_in_decode_cycle
+     - ``ERR_1_1`` first cleared by a ring reset 8 ring cycles into the write,
+       and 9 with the cut ring cycle, whose reset the core saw in the decode
+       cycle
 
-Each new check was seen failing once on a copy of the RTL with one of the
-following faults inserted:
+Each clear check of release 1.2 was seen failing once on a copy of the RTL
+with one of the following faults inserted:
 
 * an event in the cycle of the clear wins over the clear
 * the clear is made one cycle late
@@ -395,73 +529,236 @@ following faults inserted:
 * the write is also taken as a stream command
 * the write is accepted during initialization
 * the ring node is not reset by the ring reset
+* the clear lacks its ``~ring_reset_sync`` term (ring_reset_in_decode_cycle)
 
 4.3 Mutants and coverage
 ------------------------
 
-The ``mutants`` check (default draw) gave the results of the following table.
-No mutant was proved equivalent.
+The ``mutants`` check was run on three draws, before and after the tests of
+section 3.3, with the results of the following table. The fresh draw
+``--seed 23`` was run once, after the tests for the other two draws were
+written, and is given as it came.
 
-========  ========  ========  ===========
-Class     Caught    Result    Bar
-========  ========  ========  ===========
-all       28 of 30  93.333 %  85 % (26)
-control   17 of 20  85 %      70 % (14)
-========  ========  ========  ===========
+==============  ========  ===============  ===============  ===============  ==========
+Draw            Class     ``c9d3653``      ``480d6f0``      ``a654c10``      Bar
+==============  ========  ===============  ===============  ===============  ==========
+default         all       28 of 30         30 of 30         30 of 30         26 (85 %)
+default         control   17 of 20         19 of 20         19 of 20         14 (70 %)
+``--seed 7``    all       23 of 30         27 of 30         27 of 30         26 (85 %)
+``--seed 7``    control   18 of 20         18 of 20         18 of 20         14 (70 %)
+``--seed 23``   all       --               26 of 30         29 of 30         26 (85 %)
+``--seed 23``   control   --               18 of 20         18 of 20         14 (70 %)
+==============  ========  ===============  ===============  ===============  ==========
 
-The one mutant of the draw in the new logic forces the ``~error_address`` term
-of the decode state to 1, which makes a counter write a command.
-test=ring_reset catches it. The survivors are all in release 1.1 logic and are
-listed in the following table with the reason why no run catches them.
+The ``--seed 23`` figure of the draw is 26 of 30 and 18 of 20, as taken at
+``480d6f0``. The figure at ``a654c10`` includes the three tests written for
+its survivors afterwards.
+
+In the ``--seed 23`` draw, 3 mutants of the all class and 1 of the control
+class were proved to change no output and were redrawn, and 13 were set aside
+by the rule for RAM pins and redrawn. The other draws had no proved mutant.
+Every survivor of the three draws is listed in the following table. The
+verdicts are caught (the test that catches it), allowed (the effect is free
+in the specification, with the clause), redundant (with a proof) and not
+reached (with the reason). Three survivors of ``--seed 23`` are caught by
+tests written after that draw, which its figure does not count. The written
+proofs were not checked by a tool.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 9 20 27 10 34
 
-   * - Mutant
-     - Reason
-   * - ``lira_window.sv`` first-zero index constant in ``y_zero_all``
-       of pipe 1
-     - The index is used only when a run wraps past bit 255, and the mutant
-       changes one end position of such a run. Reaching every end position
-       takes one window of sequences each, about 65,000 sequences on one
-       stream, which is beyond the run budget.
-   * - ``lira_window.sv`` decode term in ``low_mask`` of pipe 1
-     - Not reached by the stored-region and lagging-base cases. Not analysed
-       further.
-   * - ``lira_fence.sv`` exception of the offered entry in ``drop``
-     - The RESET of test=fence while a released operation waits on ``op_out``
-       does not expose it. Not analysed further.
-   * - ``lira_op_merge.sv`` rotation of the output priority
-     - The order between the pipes is free, and a fixed priority still serves
-       both pipes at the measured rates.
-   * - ``lira_fence.sv`` reset term of ``distance_next`` in pipe 1
-     - Not analysed further. A RESET drops the entries whose distance the
-       term guards, apart from one already in the output channel.
+   * - Draw, number
+     - Module, line
+     - Change
+     - Verdict
+     - Evidence
+   * - default 16
+     - ``lira_window.sv`` 135, pipe 1
+     - bit 0 of the index in ``first_zero`` inverted (``y_zero_all``)
+     - caught
+     - wrap_retires: ``stream 303 RETIRE 2777..2959, expected 2777..2958``.
+       Only a wrapped run ending at bit 142 shows it, about 650 cycles from
+       a targeted start.
+   * - default 23
+     - ``lira_window.sv`` 95, pipe 1
+     - ``high_equal[h] && low_less[l]`` inverted in ``below``
+       (``low_mask``)
+     - caught
+     - lagging_base_sweep: ``stream 301: LWM never reached 172``. Bit 171
+       of the mask is wrong for LWM bits up to 175, which the old cases at
+       bits 0 and 216 missed.
+   * - default 94
+     - ``lira_fence.sv`` 151, pipe 0
+     - the output channel's exception in ``drop`` lost (entry 21)
+     - caught
+     - offered_entry_sweep with reset_behind_offered: ``stream 124:
+       sequence 43 never left op_out``
+   * - default 104
+     - ``lira_fence.sv`` 146, pipe 1
+     - ``!update_reset`` forced to 1 for entry 30 (``distance_next``)
+     - allowed
+     - ``op_out_data`` has no meaning while ``op_out_valid`` is low
+       (Interface Specification, section 2.3). ``make fence-proofs``
+       (fence_104, from reset and from zeros, func mode, under the input rules
+       of ``lira_issue``) shows every output of the unit equal and
+       ``stamped_data`` equal while valid. The only change is
+       a word loaded into the empty output register when a core reset meets
+       a RESET that cancels entry 30 in the release buffer.
+   * - default 107
+     - ``lira_op_merge.sv`` 160
+     - the merge priority no longer rotates
+     - caught
+     - merge_throughput: 943 operations per 1,000 cycles against 990, and
+       merge_one_sided: ``stream 485: operations of pipe 1 never left
+       op_out``. The reason given before (both pipes served at the measured
+       rates) was wrong.
+   * - seed 7, 3
+     - ``lira_fence.sv`` 207, pipe 1
+     - reset of ``entry_tail[11]`` lost
+     - not reached
+     - ``make fence-proofs`` (fence_3, and fence_3_all with the loss on all
+       32 entries) shows every output of the unit equal in every cycle from
+       any equal start. The proof assumes four input rules that
+       ``lira_issue`` is read to keep and that are not proved, so it covers
+       the unit and not every input of the block. The stale bit sits only on
+       a free entry, and the next insertion sets it.
+   * - seed 7, 6
+     - ``lira_cpl_writer.sv`` 41
+     - ``cpl_credit`` stuck at 0 in ``launch_ok``
+     - caught
+     - credits_from_zero: ``no completion in the cycle after credit 1 of a
+       run of 1, returned at a zero count`` (Interface Specification,
+       sections 5.2 and 10)
+   * - seed 7, 9
+     - ``lira_state_port.sv`` 69, pipe 0
+     - ``wdata[34]`` (LWM bit 10) of state bank 0 stuck at 0
+     - caught
+     - state_word_high_bits: ``operations stalled at round 1151``, then
+       ``stream 200 missing RETIRE 1025..1026``
+   * - seed 7, 11
+     - ``lira_reset_sync.sv`` 22, ring
+     - ``~rst_n`` stuck at 1, so the ring reset is held while ``test_mode``
+       is 1
+     - not reached
+     - Shows only with ``test_mode`` = 1, which the bench never drives
+       (section 5).
+   * - seed 7, 14
+     - ``lira_oct.sv`` 87
+     - reset value of ``init_all_q`` inverted
+     - caught
+     - status_at_release: ``STATUS 000000a3 read during initialization, core
+       reset released at phase 4`` (Interface Specification, sections 7.2
+       and 9.3)
+   * - seed 7, 29
+     - ``lira_fence.sv`` 189, pipe 1
+     - ``entry_released[13]`` stuck at 0 in ``released_now``
+     - caught
+     - offered_entry_sweep with follower_behind_offered: ``stream 123:
+       sequence 67 never left op_out``
+   * - seed 7, 30
+     - ``lira_ring_node.sv`` 396
+     - ring reset of ``ring_out_data`` lost
+     - allowed
+     - ``ring_out_data`` has no meaning while ``ring_out_frame`` is low, and
+       only the frame is given after a ring reset (Interface Specification,
+       sections 6.2 and 9.7). Ring traces with and without the mutant differ
+       in 8 lines of test=ring_reset and 9 of test=reset_sweep, all with the
+       frame low. The ring_out_frame watch checks the stated rule.
+   * - seed 7, 102
+     - ``lira_window.sv`` 215, pipe 1
+     - next ``command_sweep`` stuck at 1 when a command slot starts
+     - redundant
+     - Proof below. enable_all_in_traffic passes with it, as the proof
+       predicts.
+   * - seed 7, 108
+     - ``lira_op_merge.sv`` 79
+     - ``~skid_valid_q & ~skid_load`` stuck at 0 in ``accept_q``
+     - allowed
+     - ``op_in_ready`` falls while the skid register is still empty: with
+       ``op_out`` held and an operation every 4 cycles the block takes 11
+       instead of 12. The specification gives no depth or ready timing for
+       ``op_in`` (Interface Specification, sections 2.3 and 3.2), and the
+       rate of section 11 stays 999.
+   * - seed 23, 9
+     - ``lira_ring_core_port.sv`` 90
+     - ``abandon_q`` stuck at 0
+     - caught after the draw
+     - command_after_abandoned: ``stream 420: LWM never reached 4``, then
+       ``stream 420 reset gave no ABORT``. The stray acknowledge of the
+       abandoned command answers the next command, which is never carried
+       out.
+   * - seed 23, 14
+     - ``lira_regfile_1r1w.sv`` 23
+     - write clock of the acknowledgment buffer's low-half macro inverted
+     - redundant
+     - Written proof for zero-delay simulation: every write-port input comes
+       from a ``clk_core`` flip-flop or a clock gate of it and cannot change
+       while the clock is low, so the write at the falling edge stores what
+       the rising edge would. A read of the same address at that edge returns
+       X in both designs, and only a write before the first reset differs,
+       which equals other power-up contents. In silicon it would be a
+       half-cycle timing path. All 12 run logs equal those without it.
+   * - seed 23, 15
+     - ``lira_fence.sv`` 151, pipe 1
+     - ``out_from_fence`` stuck at 1 in ``drop`` (entry 13)
+     - caught after the draw
+     - direct sweep: ``stream 185: sequence 41 never left op_out``. A RESET
+       keeps a parked entry whose index equals that of a direct operation in
+       the output channel.
+   * - seed 23, 30
+     - ``lira_window.sv`` 135, pipe 1
+     - bit 1 of the index in ``first_zero`` inverted (group 3)
+     - caught after the draw
+     - wrap_group_starts: ``stream 305 RETIRE 561..818, expected 561..816``.
+       Only a wrapped run whose first zero is bit 48 shows it.
+   * - seed 23, 91
+     - ``lira_ingest.sv`` 98
+     - the acknowledgment bypass of pipe 0 never taken
+     - allowed
+     - Every acknowledgment of pipe 0 goes through the buffer, the path that
+       the Lira-OCT Block Specification, sections 2.1 and 7.3, describes and
+       budgets, and its completion comes two cycles later: latency 10 cycles against the limit of 11 and 665
+       acknowledgments per 1,000 cycles against 660 (Interface Specification,
+       section 11). All 12 runs pass with it.
+   * - seed 23, 93
+     - ``lira_ingest.sv`` 99
+     - the pipe-0 compare of ``read_pipe_q`` stuck false in ``bypass_to``
+     - redundant
+     - Written proof by induction from reset: while a read of pipe 0 is in
+       flight, its claimed count is 4 in the next cycle, so the count term
+       already blocks the bypass and the lost guard never decides it. All 12
+       run logs equal those without it.
 
-A second draw with ``--seed 7`` was run once and is not part of sign-off. It
-left 7 of the 30 mutants of the all class alive (23 caught, below the bar of
-26) and 1 of the control class. Every survivor of that draw is in release 1.1
-logic, in the fence unit, ``lira_cpl_writer``, ``lira_state_port``,
-``lira_reset_sync``, ``init_all_q``, the ring node's reset of
-``ring_out_data`` and ``lira_op_merge``. The new-logic mutant of that draw was
-caught.
+The proof for seed 7 mutant 102 goes by induction over cycles.
+``command_sweep`` is read only in the condition of the command slot branch,
+which runs only with ``command_pending`` high. Every register of the mutant
+equals the original's, and ``command_sweep`` does too while
+``command_pending`` is high. Reset and a taken command write both copies
+alike. When the sweep goes on, both load 1. When it ends, both clear
+``command_pending``, and only then can ``command_sweep`` differ, where
+nothing reads it until the next taken command writes it again. So every
+output is equal for every input. This proof was written out and not checked
+by a tool.
 
 The ``coverage`` check gave the results of the following table over all runs.
 
 ========  ============  ========  ====
 Measure   Covered       Result    Bar
 ========  ============  ========  ====
-lines     846 of 850    99.529 %  90 %
-branches  374 of 379    98.681 %  90 %
+lines     845 of 847    99.764 %  90 %
+branches  376 of 379    99.208 %  90 %
 ========  ============  ========  ====
 
-The four lines not reached are the ring-reset arm of the decode state in
-``lira_ring_core_port.sv`` (lines 117 and 118, see section 5) and the default
-of a case in the window. The five branches not reached are the shift-mode
-bypass of the reset synchronizer, one arm of the completion buffer read, the
-same ring-reset arm of the core port, one state of the ring node's
-acknowledge wait and the default of the case in the window.
+Before the tests of section 3.3 the same check gave 843 of 847 lines and 374
+of 379 branches, as in the release run of release 1.2. The figures of 846 of
+850 lines given earlier for release 1.2 came from a development run and not
+from the release run. The lines and branches not reached are the default of
+the window's command case (two lines and one branch), the ``test_mode`` arm of
+``lira_reset_sync`` and the acknowledge wait of the ring node, which section 5
+explains. No exclusion is used, since the tool's exclusion by text would also
+take out covered points on the same lines. The ring-reset arm of the core
+port's decode state is now reached by ring_reset_in_decode_cycle.
 
 4.4 Findings on the RTL
 -----------------------
@@ -487,19 +784,32 @@ The following items are not covered by the runs.
   16.8 million cycles, which is far beyond the run budget. The serial
   arithmetic is covered at the 2^23 boundary (test=errors) and the 8-bit
   bitmap index wraps in every run that passes 256 sequences.
-* The shift mode. ``scan_en`` and ``test_mode`` stay at 0.
+* The shift mode. ``scan_en`` and ``test_mode`` stay at 0, so the bypass arm of
+  ``lira_reset_sync`` is not reached and seed 7 mutant 11 survives. In shift
+  the final netlist's flip-flops take their scan inputs, so no functional
+  check would hold on both the RTL and the netlists, and ``test_mode`` = 1 with
+  ``scan_en`` = 0 is no defined mode (Interface Specification, section 2.2).
+* The default item of the window's command case (``lira_window.sv`` lines 210
+  and 211). The ring node lets a STREAM_CMD cross only with opcode 1 to 4 and
+  answers the others with ERROR (Interface Specification, section 7.3), so no
+  input reaches it.
+* The acknowledge wait of the ring node's CROSS_START state (the else arm at
+  ``lira_ring_node.sv`` line 328). The core drops its acknowledge within 3 core
+  cycles of the request falling, and the node needs at least 8 ring cycles for
+  its response and a new request frame, so the wait needs a core clock more
+  than about 4 times slower than the ring clock, which neither mode has.
 * The order between streams and between pipes is free and is not checked.
-* ``ENABLE_ALL`` in mid-traffic, and a DISABLE or ENABLE whose
-  acknowledgments in flight leave bits set on either side of it.
-* A ring reset that the core sees in the decode cycle of a clear. This case
-  cannot be reached in simulation. The request and the ring reset are both
-  launched from ``clk_ring`` flops and cross through the same two-flop
-  synchronizer, so the core sees the reset either before the access starts or
-  at least 8 core cycles later. The lines that handle the case stay uncovered
-  (section 4.3). Removing the ``~ring_reset_sync`` term of the clear would not
-  be caught by the bench. The equivalence check of the synthesized netlist
-  against the RTL is the only check of that term, and it shows only that the
-  netlist keeps it.
+* A DISABLE or ENABLE whose acknowledgments in flight leave bits set on
+  either side of it. ``ENABLE_ALL`` in mid-traffic is covered by
+  enable_all_in_traffic.
+* A ring reset that the core sees in the decode cycle of a clear, at the
+  specified ring period. The request and the ring reset are both launched
+  from ``clk_ring`` flops and cross through synchronizers of the same depth,
+  so at 10 ns the core sees the reset either before the access starts or at
+  least 8 core cycles later. In silicon the two bits can resolve one core
+  cycle apart. ring_reset_in_decode_cycle reaches the case only by cutting
+  one ring cycle to a core period, which holds in zero-delay simulation and
+  rests on the two synchronizers having the same depth.
 * A ring reset after the WRITE response of a clear. No step of
   ring_reset_during_clear received a response before its reset.
 * The timing of a read against a clear. clear_sweep assumes that a read and a
@@ -516,4 +826,7 @@ The following items are not covered by the runs.
 
 Gate-level simulation of release 1.2, the ``gatesim`` check of sign-off, runs
 every run of section 3 on the synthesized and on the final netlist. On run 22's
-database it passed 24 of 24 after that change.
+database it passed 24 of 24 after that change. With the tests of section 3.3
+it passed 24 of 24 on release 1.2's synthesized and final netlists at
+``480d6f0`` (run 27) and at ``a654c10`` (run 29), in ``signoff run --only
+bench,gatesim,coverage,mutants``.

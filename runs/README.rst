@@ -35,6 +35,13 @@ Run  Commit     Stage reached            WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 21   0d40639    metal ECO trial on 17    --        --         --         0         0      17,322
 22   0d40639    metal ECO on 19          +22.9 S   0 S        +7.0 S     0         0      17,322
 23   db076e5    make signoff             +22.9 S   0 S        +7.0 S     0         0      17,322
+24   c9d3653    mutant draws, bench      --        --         --         --        --     --
+25   55a6519    metal ECO rebuilt on 23  --        --         --         --        0      17,322
+26   480d6f0    mutant draws, bench      --        --         --         --        --     --
+27   480d6f0    partial sign-off on 23   --        --         --         --        --     --
+28   a654c10    mutant draws, bench      --        --         --         --        --     --
+29   a654c10    partial sign-off on 23   --        --         --         --        --     --
+30   a654c10    CI, fresh clone          --        --         --         --        --     --
 ===  =========  =======================  ========  =========  =========  ========  =====  ==========
 
 P is at placement with ideal clocks, T after the clock tree before repair,
@@ -56,7 +63,12 @@ run 22 made it on run 19's base and gave the views, and run 23 is the
 release run. Run 20 ran a first mapping that was changed before it was
 committed. Run 22's change ran with the scripts of ``0d40639``, which
 ``db076e5`` keeps, and its later sign-off runs with the fixes of
-``783fa3c``.
+``783fa3c``. Runs 24 to 30, recorded in ``run24_bench_1_2.rst``, changed
+only the bench: run 24 took two mutant draws before the new tests, run 25
+rebuilt the metal-only stage with its new inputs on a copy of run 23's build,
+runs 26 and 28 took three draws after the tests, runs 27 and 29 the bench,
+gate-level, coverage and mutant checks on run 23's build, and run 30 timed
+CI.
 The sign-off figures of run 07 are in ``runs/signoff.csv``; run 05's
 sign-off ran on the database before its ECO.
 Area is standard cells plus the 7,946 um2 of macros (run 01: the flow's design area).
