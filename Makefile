@@ -66,12 +66,15 @@ FINAL_INPUTS     := flow/hooks/post_final_report.tcl
 # $(call stage,NAME,PREVIOUS,INPUTS,COMMAND): runs COMMAND unless the hash of
 # the previous stage's stamp, the command and the inputs' content matches the
 # stamp of NAME. A stage that reruns changes its stamp, so every later stage
-# reruns too.
+# reruns too. Paths inside the project enter the hash relative to its root,
+# both in the command and in the list of inputs, so that a checkout in
+# another folder that shares the build folder finds the same stamps.
+STAGE_PATHS = $(patsubst $(ROOT)/%,%,$(1))
 define stage
 	@mkdir -p $(STAMPS)
 	@cd $(ROOT); \
-	hash=$$( { cat $(STAMPS)/$(2).sha256 2>/dev/null || true; echo '$(subst ',,$(4))'; sha256sum $(3) /dev/null; } \
-	         | sha256sum | cut -d' ' -f1 ); \
+	hash=$$( { cat $(STAMPS)/$(2).sha256 2>/dev/null || true; echo '$(subst $(ROOT),<root>,$(subst ',,$(4)))'; \
+	           sha256sum $(call STAGE_PATHS,$(3)) /dev/null; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(STAMPS)/$(1).sha256 ] && [ "$$(cat $(STAMPS)/$(1).sha256)" = "$$hash" ]; then \
 	    echo "$(1): up to date"; \
 	else \
@@ -138,17 +141,15 @@ eco: final
 	$(call stage,eco,final,flow/eco/eco_fix.tcl,$(ECO_COMMAND))
 
 # -----------------------------------------------------------------------------
-# Release 1.2: error-counter clear on the metal layers
+# Metal-only changes on the base
 # -----------------------------------------------------------------------------
 
-include eco/eco.mk
+include eco/metal.mk
 
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
 
-# The views and the own checks read the metal-only change of release 1.2
-VIEWS_RESULTS := $(METAL_RESULTS)
 -include mk/views.mk
 
 # -----------------------------------------------------------------------------
@@ -158,8 +159,8 @@ VIEWS_RESULTS := $(METAL_RESULTS)
 model:
 	$(MAKE) -C model/murphi
 
-bench: eco-rtl
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD_DIR)/signoff_bench
 
 check-floorplan:
 	LIRA_ROOT=$(ROOT) LIRA_ODB=$(ORFS_RESULTS)/3_place.odb \
@@ -176,8 +177,8 @@ check-floorplan-bad:
 early: place
 	signoff run $(SIGNOFF) --early $(ORFS_RESULTS)/3_place.odb --out $(BUILD_DIR)/signoff_early
 
-mutants: eco-rtl
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_mutants
+mutants:
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_mutants
 
 check-cases:
 	bash tests/run_check_cases.sh
@@ -215,36 +216,33 @@ ci-integration: place
 	$(MAKE) --no-print-directory views-compare views-envelope-bad integration-check integration-check-bad \
 	  VIEWS=$(BUILD_DIR)/ci_views VIEWS_ODB=$(ORFS_RESULTS)/3_place.odb
 
-# The flow through placement of the base that release 1.2 changes, its
-# floorplan check, the early sign-off and the two-copy check
+# The bench, its coverage and mutants, the check scripts' failing cases, the
+# flow through placement with its floorplan check, the early sign-off and the
+# two-copy check
 ci: mutants check-cases ci-flow early ci-integration
 
 # Own sign-off scripts, on the database that sign-off reads
 CHECKS_RESULTS   := $(ORFS_RESULTS)
 CHECKS_REPORTS   := $(BUILD_DIR)/orfs/reports/asap7/lira_oct/base
-CHECKS_FINAL_ODB := $(METAL_RESULTS)/6_final.odb
-CHECKS_FINAL_GDS := $(METAL_RESULTS)/6_final.gds
-CHECKS_FINAL_V   := $(METAL_RESULTS)/6_final.v
-CHECKS_RTL        = $(addprefix $(ROOT)/,$(ECO_RTL))
-CHECKS_USED_SPARES = $(METAL_DIR)/patch.tcl
+CHECKS_FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+CHECKS_FINAL_GDS := $(ECO_RESULTS)/6_final.gds
+CHECKS_FINAL_V   := $(ECO_RESULTS)/6_final.v
 include mk/checks.mk
 
-# The whole flow from a clean build: the base up to its ECO, its digest
-# against release 1.1's, the metal-only change, then the project's checks and
-# sign-off. Each step after the change runs even when an earlier check fails,
-# and the target fails if any of them did.
+# The whole flow from a clean build: the base up to its ECO, then the views,
+# the project's checks, their failing cases and sign-off. Each step after the
+# ECO runs even when an earlier check fails, and the target fails if any of
+# them did.
 signoff:
 	rm -rf $(BUILD_DIR) $(VIEWS)
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory eco-synth metal-eco
 	status=0; \
 	$(MAKE) --no-print-directory -k views views-compare || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory -k base-digest-bad metal-eco-bad || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan-bad early ci-integration || status=1; \
-	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory report-clear-paths || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan-bad metal-eco-bad early ci-integration \
+	  || status=1; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
 
 clean:

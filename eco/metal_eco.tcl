@@ -1,11 +1,17 @@
 # =============================================================================
 # metal_eco.tcl
-# Error-counter clear wired onto spare cells, metal only
+# A metal-only change wired onto spare cells of the base
 # =============================================================================
 
 # Environment: LIRA_ROOT, PLATFORM_DIR, LIRA_BASE_ODB (base layout),
-# LIRA_PATCH (from derive_patch.py), LIRA_METAL_OUT (folder), LIRA_METAL_LOG
-# (the file that this session writes to), NUM_CORES.
+# LIRA_PATCH, LIRA_METAL_OUT (folder), LIRA_METAL_LOG (the file that this
+# session writes to), NUM_CORES.
+#
+# The patch is a Tcl file that sets two lists:
+#   eco_gates   {spare output_net {{pin net} ...} function label} for each spare
+#               cell it uses; the output net is new or an existing one
+#   eco_rewires {instance pin old_net new_net} for each base pin it moves
+# It is sourced in this session after the base is read.
 
 set out $::env(LIRA_METAL_OUT)
 set_thread_count $::env(NUM_CORES)

@@ -23,6 +23,16 @@ package lira_ref_model;
   localparam int OP_DISABLED  = 3;
   localparam int NO_COUNT     = -1;
 
+  localparam int RESPONSE_WRITE = 9;
+  localparam int RESPONSE_READ  = 10;
+  localparam int RESPONSE_ERROR = 14;
+
+  localparam bit [7:0] ADDRESS_STATUS      = 8'h00;
+  localparam bit [7:0] ADDRESS_STREAM_CMD  = 8'h01;
+  localparam bit [7:0] ADDRESS_RING_ERRORS = 8'h02;
+  localparam bit [7:0] ADDRESS_CPL_CREDITS = 8'h03;
+  localparam bit [7:0] ADDRESS_ERROR_FIRST = 8'h10;
+
   localparam int OPCODE_RESET      = 1;
   localparam int OPCODE_ENABLE     = 2;
   localparam int OPCODE_DISABLE    = 3;
@@ -37,6 +47,8 @@ package lira_ref_model;
     bit [23:0] lwm_floor;
     bit        maybe_discard;
     bit        maybe_drop;
+    int        clear_epoch;
+    bit        during_clear;
   } op_record;
 
   typedef struct {
@@ -45,6 +57,8 @@ package lira_ref_model;
     bit [23:0] base;
     bit [63:0] selective;
     bit [23:0] next_at_send;
+    int        clear_epoch;
+    bit        during_clear;
   } ack_record;
 
   typedef struct {
@@ -164,6 +178,16 @@ package lira_ref_model;
     longint     count_low [PIPES][4];
     longint     count_high[PIPES][4];
 
+    // Counter clears by register write
+    int         clear_epoch;
+    bit         clear_open;
+    int         clear_pipe;
+    int         clear_counter;
+    longint     clear_saved_high;
+    longint     clear_start_high;
+    int         cleared_epoch[PIPES][4];
+    int         unsettled_disabled[PIPES];
+
     // Completion credits
     int         credits;
 
@@ -177,8 +201,10 @@ package lira_ref_model;
     int         verbose;
 
     function new();
-      errors  = 0;
-      verbose = 0;
+      errors      = 0;
+      verbose     = 0;
+      clear_epoch = 0;
+      clear_open  = 0;
       core_reset();
     endfunction
 
@@ -214,9 +240,11 @@ package lira_ref_model;
       offset_checks.delete();
       for (int p = 0; p < PIPES; p++) begin
         for (int k = 0; k < 4; k++) begin
-          count_low[p][k]  = 0;
-          count_high[p][k] = 0;
+          count_low[p][k]     = 0;
+          count_high[p][k]    = 0;
+          cleared_epoch[p][k] = 0;
         end
+        unsettled_disabled[p] = 0;
       end
       credits      = 0;
       ops_stamped  = 0;
@@ -232,6 +260,18 @@ package lira_ref_model;
       if (sure) count_low[pipe][counter]++;
     endfunction
 
+    // An event accepted before a clear of its counter was answered may have
+    // been counted before the clear or after it.
+    function bit after_clear(int pipe, int counter, int epoch, bit during);
+      if (counter == NO_COUNT) return 1;
+      if (epoch < cleared_epoch[pipe][counter]) return 0;
+      return !(epoch == cleared_epoch[pipe][counter] && during);
+    endfunction
+
+    function void count_ack(int pipe, int counter, bit sure, ack_record ack);
+      count(pipe, counter, sure && after_clear(pipe, counter, ack.clear_epoch, ack.during_clear));
+    endfunction
+
     // -------------------------------------------------------------------------
     // Operation accepted on op_in
     // -------------------------------------------------------------------------
@@ -244,9 +284,12 @@ package lira_ref_model;
       record.lwm_floor     = lwm[stream];
       record.maybe_discard = floating_enable[stream];
       record.maybe_drop    = floating_reset[stream] > 0;
+      record.clear_epoch   = clear_epoch;
+      record.during_clear  = clear_open;
       ops_accepted++;
       if (!enabled[stream] && !floating_enable[stream]) begin
-        count(pipe_of(stream), OP_DISABLED, 1);
+        count(pipe_of(stream), OP_DISABLED, after_clear(pipe_of(stream), OP_DISABLED, clear_epoch, clear_open));
+        unsettled_disabled[pipe_of(stream)]++;
         return;
       end
       if (record.maybe_discard) count_high[pipe_of(stream)][OP_DISABLED]++;
@@ -284,7 +327,7 @@ package lira_ref_model;
           fail($sformatf("stream %0d operation %h missing from op_out before %h", stream, record.descriptor, data[63:0]));
         end else if (record.maybe_drop) begin
           skipped_drops++;
-        end else begin
+        end else if (after_clear(pipe_of(stream), OP_DISABLED, record.clear_epoch, record.during_clear)) begin
           count_low[pipe_of(stream)][OP_DISABLED]++;
         end
       end
@@ -349,6 +392,8 @@ package lira_ref_model;
       record.base         = data[87:64];
       record.selective    = data[63:0];
       record.next_at_send = next_seen[record.stream];
+      record.clear_epoch  = clear_epoch;
+      record.during_clear = clear_open;
       acks_sent++;
 
       // The DUT's next sequence is only known when no operation of the stream is in flight
@@ -397,6 +442,8 @@ package lira_ref_model;
     endfunction
 
     function void start_enable_change(bit [8:0] stream, bit target);
+      // A command that leaves a settled bit as it is cannot discard anything
+      if (!floating_enable[stream] && enabled[stream] == target) return;
       if (floating_enable[stream]) resolve_enable(stream);
       floating_enable[stream] = 1;
       floating_target[stream] = target;
@@ -437,16 +484,16 @@ package lira_ref_model;
           fail($sformatf("stimulus: acknowledgment on stream %0d sets bits across an enable change", stream));
         end
         later = apply_ack(floating_target[stream], state_lwm, state_bitmap, pending_acks[stream][i].next_at_send, pending_acks[stream][i]);
-        count_either(pipe_of(stream), prior.counter, later.counter);
+        count_either(pipe_of(stream), prior.counter, later.counter, pending_acks[stream][i]);
       end
       for (int i = 0; i < split; i++) void'(pending_acks[stream].pop_front());
       enabled[stream]         = floating_target[stream];
       floating_enable[stream] = 0;
     endfunction
 
-    function void count_either(int pipe, int first_counter, int second_counter);
+    function void count_either(int pipe, int first_counter, int second_counter, ack_record ack);
       if (first_counter == second_counter) begin
-        count(pipe, first_counter, 1);
+        count_ack(pipe, first_counter, 1, ack);
       end else begin
         count(pipe, first_counter, 0);
         count(pipe, second_counter, 0);
@@ -484,7 +531,7 @@ package lira_ref_model;
       while (pending_acks[stream].size() > 0) begin
         ack    = pending_acks[stream].pop_front();
         result = apply_ack(enabled[stream], lwm[stream], bitmap[stream], ack.next_at_send, ack);
-        count(pipe_of(stream), result.counter, 1);
+        count_ack(pipe_of(stream), result.counter, 1, ack);
         if (result.advanced) begin
           if (first != lwm[stream] || last != result.lwm) begin
             fail($sformatf("stream %0d RETIRE %0d..%0d, expected %0d..%0d", stream, first, last, lwm[stream], result.lwm));
@@ -530,7 +577,7 @@ package lira_ref_model;
         end
         state_bitmap = prior.bitmap;
         later = apply_ack(enabled[stream], last, '0, last, pending_acks[stream][i]);
-        count_either(pipe_of(stream), prior.counter, later.counter);
+        count_either(pipe_of(stream), prior.counter, later.counter, pending_acks[stream][i]);
       end
       for (int i = 0; i < split; i++) void'(pending_acks[stream].pop_front());
 
@@ -557,7 +604,7 @@ package lira_ref_model;
         while (pending_acks[s].size() > 0) begin
           ack    = pending_acks[s].pop_front();
           result = apply_ack(enabled[s], lwm[s], bitmap[s], ack.next_at_send, ack);
-          count(pipe_of(9'(s)), result.counter, 1);
+          count_ack(pipe_of(9'(s)), result.counter, 1, ack);
           if (result.advanced) begin
             fail($sformatf("stream %0d missing RETIRE %0d..%0d", s, lwm[s], result.lwm));
             lwm[s] = result.lwm;
@@ -565,6 +612,12 @@ package lira_ref_model;
           end
           bitmap[s] = result.bitmap;
         end
+      end
+      for (int p = 0; p < PIPES; p++) begin
+        bit idle;
+        idle = 1;
+        for (int s = p; s < STREAMS; s += PIPES) if (pending_ops[s].size() > 0) idle = 0;
+        if (idle) unsettled_disabled[p] = 0;
       end
       check_offsets();
     endfunction
@@ -588,12 +641,81 @@ package lira_ref_model;
     // Error counters read over the ring
     // -------------------------------------------------------------------------
     function void counter_read(int pipe, int counter, bit [31:0] value);
-      if (longint'(value) < count_low[pipe][counter] || longint'(value) > count_high[pipe][counter]) begin
-        fail($sformatf("ERR_%0d_%0d read %0d, expected %0d..%0d", pipe, counter, value,
-                       count_low[pipe][counter], count_high[pipe][counter]));
+      longint low;
+      longint high;
+
+      // Events still in flight may not have been counted yet
+      low  = count_low[pipe][counter];
+      high = count_high[pipe][counter];
+      if (counter == OP_DISABLED) begin
+        low -= unsettled_disabled[pipe];
+        if (low < 0) low = 0;
+      end else begin
+        for (int s = pipe; s < STREAMS; s += PIPES) high += pending_acks[s].size();
+      end
+
+      if (longint'(value) < low || longint'(value) > high) begin
+        fail($sformatf("ERR_%0d_%0d read %0d, expected %0d..%0d", pipe, counter, value, low, high));
       end else if (verbose > 0) begin
         $display("model %0t: ERR_%0d_%0d = %0d", $time, pipe, counter, value);
       end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Register map: expected answer to a request to this node
+    // -------------------------------------------------------------------------
+    function bit is_error_counter(bit [7:0] address);
+      return address >= ADDRESS_ERROR_FIRST && address < ADDRESS_ERROR_FIRST + 8'(4 * PIPES);
+    endfunction
+
+    function int response_for(bit write, bit [7:0] address, bit [31:0] data, bit core_ready);
+      if (address == ADDRESS_STATUS || address == ADDRESS_RING_ERRORS) return write ? RESPONSE_WRITE : RESPONSE_READ;
+      if (address != ADDRESS_STREAM_CMD && address != ADDRESS_CPL_CREDITS && !is_error_counter(address)) return RESPONSE_ERROR;
+      if (!core_ready) return RESPONSE_ERROR;
+      if (address == ADDRESS_STREAM_CMD && write) return (data[18:16] >= 1 && data[18:16] <= 4) ? RESPONSE_WRITE : RESPONSE_ERROR;
+      return write ? RESPONSE_WRITE : RESPONSE_READ;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Counter cleared by a write to ERR_p_k
+    // -------------------------------------------------------------------------
+    // The counter restarts from zero at some cycle between the request and its
+    // WRITE response. Events already resolved are lost, and events in flight
+    // may fall on either side.
+    function void clear_started(int pipe, int counter);
+      longint in_flight;
+      if (clear_open) fail("a counter clear started while another is in flight");
+      clear_epoch++;
+      clear_open    = 1;
+      clear_pipe    = pipe;
+      clear_counter = counter;
+      cleared_epoch[pipe][counter] = clear_epoch;
+      clear_saved_high = count_high[pipe][counter];
+
+      // Operations of disabled streams are counted when accepted, but the
+      // issue may discard them after the clear
+      in_flight = 0;
+      if (counter == OP_DISABLED) begin
+        in_flight = unsettled_disabled[pipe];
+        for (int s = pipe; s < STREAMS; s += PIPES)
+          foreach (pending_ops[s][i]) if (pending_ops[s][i].maybe_discard) in_flight++;
+      end
+      count_low[pipe][counter]  = 0;
+      count_high[pipe][counter] = in_flight;
+      clear_start_high = in_flight;
+      if (verbose > 0) $display("model %0t: clear of ERR_%0d_%0d started", $time, pipe, counter);
+    endfunction
+
+    // Without a WRITE response (a ring reset took the request) the clear may
+    // or may not have been made, so the upper end keeps the old count.
+    function void clear_finished(bit answered);
+      if (!clear_open) begin
+        fail("counter clear finished without a start");
+        return;
+      end
+      clear_open = 0;
+      if (!answered && clear_saved_high > clear_start_high)
+        count_high[clear_pipe][clear_counter] += clear_saved_high - clear_start_high;
     endfunction
 
     function bit counters_exact();

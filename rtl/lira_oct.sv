@@ -115,6 +115,7 @@ module lira_oct #(
   logic [2:0]                    cmd_opcode;
   logic [8:0]                    cmd_stream;
   logic [PIPES-1:0][3:0][31:0]   error_count;
+  logic [PIPES-1:0][3:0]         error_clear;
   logic [7:0]                    credit_count;
 
   lira_ingest #(
@@ -187,7 +188,8 @@ module lira_oct #(
     .cmd_opcode     (cmd_opcode),
     .cmd_stream     (cmd_stream),
     .credit_count   (credit_count),
-    .error_count    (error_count)
+    .error_count    (error_count),
+    .error_clear    (error_clear)
   );
 
   // ===========================================================================
@@ -222,7 +224,8 @@ module lira_oct #(
       .err_ack_stale    (error_count[p][0]),
       .err_ack_ahead    (error_count[p][1]),
       .err_ack_disabled (error_count[p][2]),
-      .err_op_disabled  (error_count[p][3])
+      .err_op_disabled  (error_count[p][3]),
+      .err_clear        (error_clear[p])
     );
   end
 

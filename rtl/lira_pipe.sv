@@ -35,7 +35,8 @@ module lira_pipe #(
   output logic [31:0]  err_ack_stale,
   output logic [31:0]  err_ack_ahead,
   output logic [31:0]  err_ack_disabled,
-  output logic [31:0]  err_op_disabled
+  output logic [31:0]  err_op_disabled,
+  input  logic [3:0]   err_clear
 );
 
   // ---------------------------------------------------------------------------
@@ -122,7 +123,8 @@ module lira_pipe #(
     .err_ack_stale      (err_ack_stale),
     .err_ack_ahead      (err_ack_ahead),
     .err_ack_disabled   (err_ack_disabled),
-    .err_op_disabled    (err_op_disabled)
+    .err_op_disabled    (err_op_disabled),
+    .err_clear          (err_clear)
   );
 
   lira_issue #(

@@ -32,7 +32,10 @@ module lira_ring_core_port #(
 
   // Register sources
   input  logic [7:0]                     credit_count,
-  input  logic [PIPES-1:0][3:0][31:0]    error_count
+  input  logic [PIPES-1:0][3:0][31:0]    error_count,
+
+  // Error counter clears, one cycle each, from a write to ERR_p_k
+  output logic [PIPES-1:0][3:0]          error_clear
 );
 
   localparam logic [2:0] OPCODE_ENABLE_ALL = 3'd4;
@@ -73,6 +76,11 @@ module lira_ring_core_port #(
   logic             snapshot;
   logic [31:0]      snapshot_data;
   logic             snapshot_clk;
+  localparam int COUNTER_BITS = $clog2(PIPES * 4);
+
+  logic                    error_address;
+  logic                    clear_write;
+  logic [COUNTER_BITS-1:0] clear_index;
 
   // Address, write data and read data cross as held values, qualified by the
   // synchronized request and acknowledge levels.
@@ -111,7 +119,7 @@ module lira_ring_core_port #(
         PORT_DECODE: begin
           if (ring_reset_sync) begin
             state_q <= PORT_IDLE;
-          end else if (access_write_q) begin
+          end else if (access_write_q & ~error_address) begin
             for (int p = 0; p < PIPES; p++) begin
               pending_q[p] <= (cmd_opcode == OPCODE_ENABLE_ALL) | (int'(cmd_stream) % PIPES == p);
             end
@@ -151,6 +159,17 @@ module lira_ring_core_port #(
 
   assign cmd_valid = pending_q;
 
+  // A write to an error counter is no command: in the decode cycle it clears
+  // the counter that its address names, unless the ring resets, and is then
+  // acknowledged like a read. The counter reads zero from the next edge.
+  assign clear_write = (state_q == PORT_DECODE) & access_write_q & error_address & ~ring_reset_sync;
+
+  assign clear_index = access_address_q[COUNTER_BITS-1:0];
+
+  for (genvar i = 0; i < PIPES * 4; i++) begin : g_clear
+    assign error_clear[i / 4][i % 4] = clear_write & (int'(clear_index) == i);
+  end
+
   // ===========================================================================
   // Register snapshot
   // ===========================================================================
@@ -159,13 +178,14 @@ module lira_ring_core_port #(
   logic [PIPES*4-1:0][31:0] error_flat;
   logic [7:0]               error_index;
 
-  assign error_flat  = error_count;
-  assign error_index = access_address_q - 8'h10;
+  assign error_flat    = error_count;
+  assign error_index   = access_address_q - 8'h10;
+  assign error_address = (access_address_q >= 8'h10) & (error_index < 8'(PIPES * 4));
 
   always_comb begin
     if (access_address_q == 8'h03) begin
       snapshot_data = {24'd0, credit_count};
-    end else if ((access_address_q >= 8'h10) & (error_index < 8'(PIPES * 4))) begin
+    end else if (error_address) begin
       snapshot_data = error_flat[error_index[$clog2(PIPES * 4)-1:0]];
     end else begin
       snapshot_data = 32'd0;

@@ -24,7 +24,8 @@ module lira_ring_node #(
   output logic [2:0]                  cmd_opcode,
   output logic [8:0]                  cmd_stream,
   input  logic [7:0]                  credit_count,
-  input  logic [PIPES-1:0][3:0][31:0] error_count
+  input  logic [PIPES-1:0][3:0][31:0] error_count,
+  output logic [PIPES-1:0][3:0]       error_clear
 );
 
   // Frame types
@@ -93,7 +94,8 @@ module lira_ring_node #(
     .cmd_opcode      (cmd_opcode),
     .cmd_stream      (cmd_stream),
     .credit_count    (credit_count),
-    .error_count     (error_count)
+    .error_count     (error_count),
+    .error_clear     (error_clear)
   );
 
   lira_sync #(
@@ -227,6 +229,7 @@ module lira_ring_node #(
 
   node_state_t node_state_q;
   logic        core_register;
+  logic        error_register;
   logic        core_access;
   logic [3:0]  local_type;
   logic [31:0] local_data;
@@ -244,10 +247,12 @@ module lira_ring_node #(
   assign opcode_valid = (request_data_q[18:16] >= 3'd1) & (request_data_q[18:16] <= 3'd4);
 
   // Address decode. Writes to read-only registers and reads of STREAM_CMD
-  // are answered locally, so only a command or a core read crosses.
-  assign core_register = (request_address_q == ADDRESS_STREAM_CMD)
-                       | (request_address_q == ADDRESS_CPL_CREDITS)
-                       | ((request_address_q >= ADDRESS_ERROR_FIRST) & (request_address_q <= ADDRESS_ERROR_LAST));
+  // are answered locally, so only a command, a write to an error counter
+  // (which clears it) or a core read crosses.
+  assign error_register = (request_address_q >= ADDRESS_ERROR_FIRST) & (request_address_q <= ADDRESS_ERROR_LAST);
+  assign core_register  = (request_address_q == ADDRESS_STREAM_CMD)
+                        | (request_address_q == ADDRESS_CPL_CREDITS)
+                        | error_register;
 
   always_comb begin
     core_access = 1'b0;
@@ -264,7 +269,7 @@ module lira_ring_node #(
         core_access = request_write_q & opcode_valid;
         local_type  = request_write_q ? TYPE_ERROR : TYPE_READ_DATA;
       end else begin
-        core_access = ~request_write_q;
+        core_access = ~request_write_q | error_register;
         local_type  = TYPE_WRITE_DONE;
       end
     end

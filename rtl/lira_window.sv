@@ -47,7 +47,8 @@ module lira_window #(
   output logic [31:0]  err_ack_stale,
   output logic [31:0]  err_ack_ahead,
   output logic [31:0]  err_ack_disabled,
-  output logic [31:0]  err_op_disabled
+  output logic [31:0]  err_op_disabled,
+  input  logic [3:0]   err_clear
 );
 
   // ---------------------------------------------------------------------------
@@ -727,6 +728,11 @@ module lira_window #(
       if (op_disabled_late) begin
         err_op_disabled <= err_op_disabled + 32'd1;
       end
+      // A clear by register write wins over an event in the same cycle
+      if (err_clear[0]) err_ack_stale    <= 32'd0;
+      if (err_clear[1]) err_ack_ahead    <= 32'd0;
+      if (err_clear[2]) err_ack_disabled <= 32'd0;
+      if (err_clear[3]) err_op_disabled  <= 32'd0;
     end
   end
 

@@ -1,13 +1,13 @@
 # =============================================================================
-# report_clear_paths.tcl
-# Worst setup, hold and slew through the error-counter clear's nets
+# report_metal_paths.tcl
+# Worst setup, hold and slew through the nets of a metal-only change
 # =============================================================================
 
 # Environment: LIRA_ROOT, PLATFORM_DIR, LIRA_ODB, LIRA_SPEF_DIR (SS.spef,
 # TT.spef, FF.spef as sign-off extracts them), LIRA_PATCH, LIRA_REPORT.
 
 proc fail {message} {
-    puts "report_clear_paths: FAIL $message"
+    puts "report_metal_paths: FAIL $message"
     exit 1
 }
 
@@ -70,4 +70,4 @@ puts [format "RESULT %.1f %.1f %.1f %s" $setup $hold $slew $slew_pin]
     }
 }
 close $report
-puts "report_clear_paths: [llength $new_nets] nets, report in $::env(LIRA_REPORT)"
+puts "report_metal_paths: [llength $new_nets] nets, report in $::env(LIRA_REPORT)"
