@@ -55,8 +55,8 @@ FLOORPLAN_INPUTS := flow/floorplan.mk $(wildcard flow/floorplan/*.tcl) $(wildcar
                     flow/scan/swap_flops.tcl flow/hooks/set_rc.tcl
 PLACE_GP_INPUTS  := flow/scan/stitch_chains.tcl flow/spares/insert_spares.tcl flow/hooks/post_global_place.tcl flow/hooks/checks.tcl
 PLACE_INPUTS     := flow/hooks/post_detail_place.tcl flow/spares/fix_spares.tcl
-CTS_INPUTS       := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/scan/restitch_chains.tcl
-ROUTE_INPUTS     :=
+CTS_INPUTS       := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/scan/restitch_chains.tcl flow/hooks/clock_routes.tcl
+ROUTE_INPUTS     := flow/hooks/post_global_route.tcl flow/hooks/clock_routes.tcl
 FINAL_INPUTS     := flow/hooks/post_final_report.tcl
 
 # -----------------------------------------------------------------------------
@@ -228,6 +228,7 @@ CHECKS_FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 CHECKS_FINAL_GDS := $(ECO_RESULTS)/6_final.gds
 CHECKS_FINAL_V   := $(ECO_RESULTS)/6_final.v
 include mk/checks.mk
+include mk/clock_routes.mk
 
 # The whole flow from a clean build: the base up to its ECO, then the views,
 # the project's checks, their failing cases and sign-off. Each step after the
@@ -240,7 +241,7 @@ signoff:
 	$(MAKE) --no-print-directory -k views views-compare || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan-bad metal-eco-bad early ci-integration \
+	$(MAKE) --no-print-directory -k check-floorplan-bad check-clock-routes-bad metal-eco-bad early ci-integration \
 	  || status=1; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status

@@ -119,6 +119,11 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Clock routes are checked against the CTS estimates before the repair at
+# global route, which the hook then runs.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(LIRA_ROOT)/flow/hooks/post_global_route.tcl
+
 # -----------------------------------------------------------------------------
 # Final report
 # -----------------------------------------------------------------------------

@@ -90,7 +90,8 @@ own-checks:
 # Reports
 # -----------------------------------------------------------------------------
 
-# Hold-buffer classes of the final database, timed at FF on its SPEF
+# Hold-buffer classes at FF: of the final database on its SPEF, or, with
+# HOLD_ODB set to a CTS or global-route database, on the flow's estimate
 CHECKS_PLATFORM := $(CHECKS_ROOT)/build/platform/asap7_7m
 CHECKS_FF_LIBS  = $(foreach lib,$(sort $(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_FF_nldm_*.lib*)),\
                     $(if $(findstring 250407,$(lib)),,$(lib))) \
@@ -98,8 +99,15 @@ CHECKS_FF_LIBS  = $(foreach lib,$(sort $(wildcard $(CHECKS_PLATFORM)/lib/NLDM/as
                     $(CHECKS_PLATFORM)/lib/NLDM/$(macro).lib)
 
 .PHONY: report-hold-buffers
+HOLD_ODB ?= $(CHECKS_FINAL_ODB)
+HOLD_PARASITICS = $(if $(findstring 4_cts,$(notdir $(HOLD_ODB))),--parasitics placement,\
+                    $(if $(findstring 5_1_grt,$(notdir $(HOLD_ODB))),--parasitics global_routing,\
+                      --spef $(HOLD_ODB:.odb=.spef)))
+HOLD_REPORT ?= $(CHECKS_WORK)/hold_buffers.rst
+
 report-hold-buffers:
-	@mkdir -p $(CHECKS_WORK)
-	python3 $(CHECKS_ROOT)/scripts/hold_buffers.py $(CHECKS_FINAL_ODB) --format rst --threads 2 \
-	  $(foreach lib,$(CHECKS_FF_LIBS),--liberty $(lib)) --spef $(CHECKS_FINAL_ODB:.odb=.spef) \
-	  --sdc $(CHECKS_ROOT)/constraints/lira_oct.func.sdc | tee $(CHECKS_WORK)/hold_buffers.rst
+	@mkdir -p $(dir $(HOLD_REPORT))
+	PLATFORM_DIR=$(CHECKS_PLATFORM) python3 $(CHECKS_ROOT)/scripts/hold_buffers.py $(HOLD_ODB) --format rst --threads 2 \
+	  $(foreach lib,$(CHECKS_FF_LIBS),--liberty $(lib)) $(HOLD_PARASITICS) \
+	  --rc $(CHECKS_ROOT)/flow/hooks/set_rc.tcl \
+	  --sdc $(CHECKS_ROOT)/constraints/lira_oct.func.sdc | tee $(HOLD_REPORT)

@@ -517,6 +517,15 @@ def open_timing(args):
         if not Path(args.spef).is_file():
             odb_session.fail(CHECK, f"missing SPEF {args.spef}")
         run(f"read_spef {{{args.spef}}}")
+    elif args.parasitics:
+        # A database before routing takes the flow's own estimate, with clock
+        # wires on M5 as the flow sets them.
+        if not args.rc or not Path(args.rc).is_file():
+            odb_session.fail(CHECK, f"missing RC script {args.rc}")
+        run(f"source {{{args.rc}}}")
+        run(f"estimate_parasitics -{args.parasitics}")
+    else:
+        odb_session.fail(CHECK, "timing needs --spef or --parasitics")
     run("set ::clock_tree_built 1")
     for sdc in args.sdc:
         if not Path(sdc).is_file():
@@ -648,6 +657,9 @@ def main():
     parser.add_argument("--liberty", action="append", default=[],
                         help="Liberty files of one corner; with them the clock arrivals are measured")
     parser.add_argument("--spef")
+    parser.add_argument("--parasitics", choices=["placement", "global_routing"],
+                        help="estimate parasitics instead of reading a SPEF, for a CTS or global-route database")
+    parser.add_argument("--rc", help="layer RC script sourced before the estimate")
     parser.add_argument("--sdc", action="append", default=[])
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--details", help="tab-separated file with one line per chain")

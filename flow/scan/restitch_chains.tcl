@@ -44,6 +44,8 @@ if {[llength $chain_ids] != 8} {
 
 set links_before 0
 set links_after 0
+array set scan_length {placed 0 timed 0}
+set scan_window [expr {[info exists ::env(LIRA_SCAN_WINDOW)] ? $::env(LIRA_SCAN_WINDOW) : 4}]
 foreach chain $chain_ids {
     if {[llength $members($chain)] != $lengths($chain)} {
         error "restitch_chains: chain $chain lists [llength $members($chain)] flops, not $lengths($chain)"
@@ -77,13 +79,42 @@ foreach chain $chain_ids {
         }
         lappend ranked [list $leaf [expr {double($sum) / [llength $flops]}]]
     }
+    # A link into a group whose clock arrives later than its own needs a hold
+    # buffer in shift, so groups go in falling order of arrival within each
+    # run of scan_window groups along the chain. The runs keep the U order, so
+    # the chain still moves across the die as placed.
+    set placed_order [lsort -real -index 1 $ranked]
+    set timed {}
+    foreach group $placed_order {
+        set first [lindex [dict get $groups [lindex $group 0]] 0 0]
+        set pin [get_pins -quiet "[$first getName]/CLK"]
+        if {$pin eq ""} {
+            error "restitch_chains: no timing pin [$first getName]/CLK"
+        }
+        lappend timed [list [lindex $group 0] [get_property $pin arrival_min_rise]]
+    }
     set order($chain) {}
-    foreach group [lsort -real -index 1 $ranked] {
-        foreach flop [dict get $groups [lindex $group 0]] {
-            lappend order($chain) [lindex $flop 0]
+    for {set start 0} {$start < [llength $timed]} {incr start $scan_window} {
+        set run [lrange $timed $start [expr {$start + $scan_window - 1}]]
+        foreach group [lsort -real -decreasing -index 1 $run] {
+            foreach flop [dict get $groups [lindex $group 0]] {
+                lappend order($chain) [lindex $flop 0]
+            }
         }
     }
     incr links_after [expr {[dict size $groups] - 1}]
+    set placed_insts [lmap name $members($chain) { $block findInst $name }]
+    foreach kind {placed timed} flops [list $placed_insts $order($chain)] {
+        set previous_xy ""
+        foreach flop $flops {
+            set xy [$flop getLocation]
+            if {$previous_xy ne ""} {
+                set scan_length($kind) [expr {$scan_length($kind) + abs([lindex $xy 0] - [lindex $previous_xy 0])
+                                              + abs([lindex $xy 1] - [lindex $previous_xy 1])}]
+            }
+            set previous_xy $xy
+        }
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -160,3 +191,6 @@ while {$again} {
 }
 puts "restitch_chains: leaf changes along the chains $links_before before, $links_after after;\
  $removed unloaded repair buffers removed"
+puts [format "restitch_chains: flop-to-flop scan distance %.0f um as placed, %.0f um regrouped (runs of %d groups)" \
+          [expr {$scan_length(placed) / double([$block getDbUnitsPerMicron])}] \
+          [expr {$scan_length(timed) / double([$block getDbUnitsPerMicron])}] $scan_window]

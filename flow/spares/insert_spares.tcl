@@ -13,6 +13,10 @@ set core  [$block getCoreArea]
 
 # Each input goes to the group's low or high tie net, named in the last
 # column. The AND-type gates take the high net, so both tie cells have loads.
+# The metal-only change of release 1.2 took every NOR-type cell of the four
+# groups beside the core port and the error counters, so each group holds a
+# third NOR2 and a second AND2, OR2, AOI21 and OAI21 (Implementation Flow,
+# section 7.2).
 set spare_cells {
     inv0    INVx1_ASAP7_75t_R     low
     inv1    INVx1_ASAP7_75t_R     low
@@ -21,14 +25,19 @@ set spare_cells {
     nand2b  NAND2x1_ASAP7_75t_R   high
     nor2a   NOR2x1_ASAP7_75t_R    low
     nor2b   NOR2x1_ASAP7_75t_R    low
-    and2    AND2x2_ASAP7_75t_R    high
-    or2     OR2x2_ASAP7_75t_R     low
+    nor2c   NOR2x1_ASAP7_75t_R    low
+    and2a   AND2x2_ASAP7_75t_R    high
+    and2b   AND2x2_ASAP7_75t_R    high
+    or2a    OR2x2_ASAP7_75t_R     low
+    or2b    OR2x2_ASAP7_75t_R     low
     nand3   NAND3x1_ASAP7_75t_R   high
     nor3    NOR3x1_ASAP7_75t_R    low
     and3    AND3x1_ASAP7_75t_R    high
     or3     OR3x1_ASAP7_75t_R     low
-    aoi21   AOI21x1_ASAP7_75t_R   low
-    oai21   OAI21x1_ASAP7_75t_R   low
+    aoi21a  AOI21x1_ASAP7_75t_R   low
+    aoi21b  AOI21x1_ASAP7_75t_R   low
+    oai21a  OAI21x1_ASAP7_75t_R   low
+    oai21b  OAI21x1_ASAP7_75t_R   low
     aoi22   AOI22x1_ASAP7_75t_R   low
     oai22   OAI22x1_ASAP7_75t_R   low
     ao22    AO22x1_ASAP7_75t_R    low
