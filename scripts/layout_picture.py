@@ -7,7 +7,8 @@
 #        $PYTHON_EXE scripts/layout_picture.py routing LAYOUT.gds OUT.png [--width PX]
 #        $PYTHON_EXE scripts/layout_picture.py change BASE.odb|LISTING CHANGED.odb|LISTING PATCH.tcl OUT.png
 #            [--width PX] [--window X0 Y0 X1 Y1]
-#        openroad -python scripts/layout_picture.py dump LAYOUT.odb LISTING [--routing]
+#        $PYTHON_EXE scripts/layout_picture.py clock LAYOUT.odb|LISTING OUT.png [--width PX]
+#        openroad -python scripts/layout_picture.py dump LAYOUT.odb LISTING [--routing] [--clock]
 
 import argparse
 import math
@@ -58,7 +59,7 @@ def fail(message, tool="layout_picture"):
 # Layout dump, run under openroad -python
 # -----------------------------------------------------------------------------
 
-def dump(database, target, routing=False):
+def dump(database, target, routing=False, clock=False):
     import odb
 
     db = odb.dbDatabase.create()
@@ -79,7 +80,7 @@ def dump(database, target, routing=False):
                         (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
 
     # Shapes of a net's wire, sorted so that two databases compare as text
-    def wire_shapes(wire):
+    def wire_shapes(wire, vias=None):
         shapes = []
         if wire is None:
             return shapes
@@ -93,6 +94,8 @@ def dump(database, target, routing=False):
                 if shape.isVia():
                     via = shape.getTechVia() or shape.getVia()
                     shapes.append(f"{via.getName()}:{corners(shape)}")
+                    if vias is not None:
+                        vias[via.getName()] = (via.getBottomLayer().getName(), via.getTopLayer().getName())
                 else:
                     shapes.append(f"{piece.layer.getName()}:{corners(shape)}")
         return sorted(shapes)
@@ -127,20 +130,58 @@ def dump(database, target, routing=False):
                 out.write(" ".join(["net", name] + wire_shapes(net.getWire())) + "\n")
                 count += 1
             out.write(f"nets {count}\n")
+
+        # Clock nets with their pins
+        if clock:
+            def point(x, y):
+                return f"{x / scale:.4f} {y / scale:.4f}"
+
+            vias = {}
+            count = 0
+            for net in block.getNets():
+                if net.getSigType() != "CLOCK":
+                    continue
+                name = net.getName().replace("\\", "")
+                if re.search(r"\s", name):
+                    fail(f"net name with white space: {name}")
+                out.write(" ".join(["clock", name] + wire_shapes(net.getWire(), vias)) + "\n")
+                for bterm in net.getBTerms():
+                    found, x, y = bterm.getFirstPinLocation()
+                    if not found:
+                        fail(f"port {bterm.getName()} of clock net {name} has no pin shape")
+                    out.write(f"port {name} {bterm.getName()} {bterm.getIoType().lower()} {point(x, y)}\n")
+                for iterm in net.getITerms():
+                    inst = iterm.getInst()
+                    found, x, y = iterm.getAvgXY()
+                    if not found:
+                        box = inst.getBBox()
+                        x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+                    role = "driver" if iterm.isOutputSignal() else "load"
+                    cell = inst.getName().replace("\\", "")
+                    out.write(f"{role} {name} {cell} {inst.getMaster().getName()} {iterm.getMTerm().getName()} "
+                              f"{point(x, y)}\n")
+                count += 1
+            for name, (bottom, top) in sorted(vias.items()):
+                out.write(f"via {name} {bottom} {top}\n")
+            out.write(f"clocks {count}\n")
         out.write("end\n")
 
 
-def read_dump(path, routing=False):
-    """Die, macros, cells and physical count of a listing, and with routing
-    also the wire shapes of each net as one string."""
+def read_dump(path, routing=False, clock=False):
+    """Die, macros, cells and physical count of a listing, with routing also
+    the wire shapes of each net as one string, and with clock also the clock
+    nets and the layers of their vias."""
     die = None
     macros, cells = [], []
     physical = None
     nets, net_count = {}, None
+    clocks, vias, clock_count = {}, {}, None
+    pins = []
     ended = False
     number = r"-?\d+(?:\.\d+)?"
     box = re.compile(rf"{number} {number} {number} {number}")
-    net_line = re.compile(rf"net (\S+)((?: [^\s:]+:{number},{number},{number},{number})*)")
+    net_line = re.compile(rf"(net|clock) (\S+)((?: [^\s:]+:{number},{number},{number},{number})*)")
+    place = re.compile(rf"{number} {number}")
     with open(path) as lines:
         for count, line in enumerate(lines, 1):
             fields = line.split()
@@ -157,12 +198,25 @@ def read_dump(path, routing=False):
                 (macros if fields[0] == "macro" else cells).append(entry)
             elif len(fields) == 2 and fields[0] == "physical" and fields[1].isdigit():
                 physical = int(fields[1])
-            elif fields[0] == "net" and (match := net_line.fullmatch(line.rstrip("\n"))):
-                if match.group(1) in nets:
-                    fail(f"{path}:{count}: net {match.group(1)} listed twice")
-                nets[match.group(1)] = match.group(2).lstrip()
-            elif len(fields) == 2 and fields[0] == "nets" and fields[1].isdigit():
-                net_count = int(fields[1])
+            elif fields[0] in ("net", "clock") and (match := net_line.fullmatch(line.rstrip("\n"))):
+                kind, name, shapes = match.groups()
+                listed = nets if kind == "net" else clocks
+                if name in listed:
+                    fail(f"{path}:{count}: {kind} net {name} listed twice")
+                listed[name] = shapes.lstrip() if kind == "net" else {
+                    "wire": shapes.lstrip(), "drivers": [], "loads": [], "ports": []}
+            elif len(fields) == 7 and fields[0] in ("driver", "load") and place.fullmatch(" ".join(fields[5:])):
+                pins.append((count, fields[0] + "s", fields[1], (*fields[2:5], float(fields[5]), float(fields[6]))))
+            elif (len(fields) == 6 and fields[0] == "port" and fields[3] in ("input", "output", "inout")
+                  and place.fullmatch(" ".join(fields[4:]))):
+                pins.append((count, "ports", fields[1], (fields[2], fields[3], float(fields[4]), float(fields[5]))))
+            elif len(fields) == 4 and fields[0] == "via":
+                vias[fields[1]] = (fields[2], fields[3])
+            elif len(fields) == 2 and fields[0] in ("nets", "clocks") and fields[1].isdigit():
+                if fields[0] == "nets":
+                    net_count = int(fields[1])
+                else:
+                    clock_count = int(fields[1])
             else:
                 fail(f"{path}:{count}: unparsed line: {line.rstrip()[:200]}")
     if not ended or die is None or physical is None:
@@ -171,26 +225,46 @@ def read_dump(path, routing=False):
         fail(f"{path} lists no standard cell")
     if net_count is not None and net_count != len(nets):
         fail(f"{path} lists {len(nets)} nets where its nets line gives {net_count}")
-    if not routing:
-        return die, macros, cells, physical
-    if net_count is None:
-        fail(f"{path} holds no routing; dump it with --routing")
-    return die, macros, cells, physical, nets
+    if clock_count is not None and clock_count != len(clocks):
+        fail(f"{path} lists {len(clocks)} clock nets where its clocks line gives {clock_count}")
+    for count, role, name, pin in pins:
+        if name not in clocks:
+            fail(f"{path}:{count}: {role[:-1]} of {name}, which has no clock line before it")
+        clocks[name][role].append(pin)
+    result = [die, macros, cells, physical]
+    if routing:
+        if net_count is None:
+            fail(f"{path} holds no routing; dump it with --routing")
+        result.append(nets)
+    if clock:
+        if clock_count is None:
+            fail(f"{path} holds no clock nets; dump it with --clock")
+        if not clocks:
+            fail(f"{path} holds no clock nets, so the database has none of sig type CLOCK")
+        metals = {name for name, _, _ in ROUTING_LAYERS}
+        for name, entry in clocks.items():
+            for token in entry["wire"].split():
+                layer = token.split(":")[0]
+                if layer not in metals and layer not in vias:
+                    fail(f"{path}: clock net {name} has a shape on {layer}, which is neither a metal nor a listed via")
+        result += [clocks, vias]
+    return tuple(result)
 
 
-def list_instances(database, routing=False):
+def list_instances(database, routing=False, clock=False):
     """Instances of an .odb, or of a listing that the dump mode wrote earlier."""
     if not os.path.isfile(database):
         fail(f"missing database {database}")
     if not database.endswith(".odb"):
-        return read_dump(database, routing)
+        return read_dump(database, routing, clock)
     openroad = shutil.which("openroad")
     if not openroad:
         fail("openroad is not on PATH")
     with tempfile.TemporaryDirectory(prefix="layout_picture.") as scratch:
         listing = os.path.join(scratch, "instances.txt")
         command = [openroad, "-python", "-no_splash", "-no_init", "-threads", "2", "-exit",
-                   os.path.abspath(__file__), "dump", database, listing] + ["--routing"] * routing
+                   os.path.abspath(__file__), "dump", database, listing] + ["--routing"] * routing \
+                  + ["--clock"] * clock
         try:
             result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
         except subprocess.TimeoutExpired:
@@ -202,7 +276,7 @@ def list_instances(database, routing=False):
             messages = [line.strip() for line in output if line.strip() and not noise.match(line)]
             fail(f"instance dump of {database} failed with exit {result.returncode}: "
                  + " / ".join(messages[-3:]))
-        return read_dump(listing, routing)
+        return read_dump(listing, routing, clock)
 
 
 # -----------------------------------------------------------------------------
@@ -411,17 +485,17 @@ class Sheet:
         return width, height
 
 
-def draw_macros(sheet, macros, labels, overlay=None):
+def draw_macros(sheet, macros, labels, overlay=None, colors=(MACRO_FILL, MACRO_FRAME, INK)):
     """Outlined macros with their labels, lengthwise when they do not fit across.
 
     An overlay function draws between the macro bodies and the labels."""
     import klayout.db as db
 
-    body = sheet.layer(MACRO_FILL)
-    frame = sheet.layer(MACRO_FRAME, pattern=1, width=2)
+    body = sheet.layer(colors[0])
+    frame = sheet.layer(colors[1], pattern=1, width=2)
     if overlay:
         overlay()
-    ink = sheet.layer(INK)
+    ink = sheet.layer(colors[2])
     for box, label in zip(macros, labels):
         outline = db.DBox(*box)
         body.insert(outline)
@@ -710,6 +784,335 @@ def draw_change(base, changed, patch, target, width, window=None):
     print("layout_picture: {} {} x {}".format(target, *sheet.render(target, width, frame_box)))
 
 
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+CLOCK_PORTS = ("clk_core", "clk_ring")
+REGISTER_ROOT = "clkbuf_regs_0_clk_core"
+DELAY_PREFIX = "delaybuf_"
+FEED_NET_PREFIX = "clknet_macro_"
+FEED_BUFFER_PREFIX = "clkbuf_macro_"
+RELAYS = re.compile(r"(BUF|CLKBUF|HB|INV|CKINV)")
+FAINT_LABEL = 0x909090
+TAP_SIZE = 1.6
+PIN_REACH = 2.0
+
+# Legend caption, colour and line width of each class, in legend order
+CLOCK_STYLES = {
+    "root":    ("clk_core and delay string", 0x000000, 3),
+    "gate":    ("gate tree", 0xaa3377, 2),
+    "ungated": ("ungated register tree", 0x0077bb, 2),
+    "gated":   ("gated trees", 0x88ccee, 1),
+    "sram":    ("SRAM clock feeds", 0xee7733, 4),
+    "ring":    ("clk_ring trees", 0x228833, 2),
+}
+CLOCK_DRAW_ORDER = ("gated", "ungated", "ring", "gate", "root", "sram")
+
+
+def counted(number, noun):
+    return f"{number:,} {noun}" + ("" if number == 1 else "s")
+
+
+def is_gate(master, pin):
+    return master.startswith("ICG") and pin == "CLK"
+
+
+def is_register(master, pin):
+    return pin == "CLK" and not master.startswith("ICG") and not RELAYS.match(master)
+
+
+def clock_tree(clocks, macro_names):
+    """Class of every clock net from a walk down from the clock ports, the
+    net that feeds each one, and the sinks of each class."""
+    driven, sources = {}, {}
+    for name, entry in clocks.items():
+        inputs = [port for port, direction, _, _ in entry["ports"] if direction == "input"]
+        if len(entry["drivers"]) + len(inputs) != 1:
+            fail(f"clock net {name} has {len(entry['drivers']) + len(inputs)} drivers")
+        for inst, _, _, _, _ in entry["drivers"]:
+            driven.setdefault(inst, []).append(name)
+        for port in inputs:
+            sources[port] = name
+    unknown = sorted(set(sources) - set(CLOCK_PORTS))
+    if unknown:
+        fail(f"clock nets are driven by the port {', '.join(unknown)}, which is neither clk_core nor clk_ring")
+    if "clk_core" not in sources:
+        fail("no clock net is driven by the clk_core port")
+
+    # Walk through buffers, inverters and clock gates
+    parent, children = {}, {}
+    for net in sources.values():
+        pending = [net]
+        while pending:
+            net = pending.pop()
+            children[net] = []
+            for inst, master, pin, _, _ in clocks[net]["loads"]:
+                if not (RELAYS.match(master) or is_gate(master, pin)):
+                    continue
+                for child in driven.get(inst, []):
+                    if child in parent or child in sources.values():
+                        fail(f"clock net {child} is reached twice, the second time from {net} through {inst}")
+                    parent[child] = net
+                    children[net].append((child, is_gate(master, pin)))
+                    pending.append(child)
+    unreached = sorted(set(clocks) - set(children))
+    if unreached:
+        inside = {inst for name in unreached for inst, _, _, _, _ in clocks[name]["loads"]}
+        tops = [name for name in unreached if clocks[name]["drivers"][0][0] not in inside]
+        examples = ", ".join(f"{name} (driven by {clocks[name]['drivers'][0][1]} {clocks[name]['drivers'][0][0]})"
+                             for name in (tops or unreached)[:3])
+        fail(f"{counted(len(unreached), 'clock net')} not reached from a clock port through buffers, inverters "
+             f"and clock gates. The unreached trees start at {examples}")
+
+    def below(net, gates=True):
+        nets, pending = [], [net]
+        while pending:
+            net = pending.pop()
+            nets.append(net)
+            pending += [child for child, gated in children[net] if gates or not gated]
+        return nets
+
+    def sinks(nets, kind):
+        return sum(kind(master, pin) for net in nets for _, master, pin, _, _ in clocks[net]["loads"])
+
+    # Register tree behind the delay string
+    core = sources["clk_core"]
+    branches = [child for child, gated in children[core] if not gated
+                and sinks(below(child, False), is_gate) == 0 and sinks(below(child, False), is_register) > 0]
+    if len(branches) != 1:
+        fail(f"clk_core has {len(branches)} branches that clock registers with no clock gate, where the "
+             f"register tree is expected as one")
+
+    # The string runs through single buffers to the first fanout, and the
+    # root buffer of the register tree must be one of them.
+    string = [core, branches[0]]
+    while len(clocks[string[-1]]["loads"]) == 1 and len(children[string[-1]]) == 1:
+        string.append(children[string[-1]][0][0])
+    drivers = [clocks[net]["drivers"][0][0] for net in string[1:]]
+    if REGISTER_ROOT not in drivers:
+        fail(f"{REGISTER_ROOT} is not on the string of single buffers from clk_core to the register tree, "
+             f"which ends at {drivers[-1]}")
+    top = string[drivers.index(REGISTER_ROOT) + 1]
+    string = string[:drivers.index(REGISTER_ROOT) + 1]
+    strays = [name for name in drivers[:len(string) - 1] if not name.startswith(DELAY_PREFIX)]
+    if strays:
+        fail(f"{counted(len(strays), 'cell')} between clk_core and {REGISTER_ROOT} outside the "
+             f"{DELAY_PREFIX}* delay buffers, such as {strays[0]}")
+
+    # Classes, the SRAM feeds last
+    classes = dict.fromkeys(string, "root")
+    classes.update(dict.fromkeys(below(top, False), "ungated"))
+    for net in below(core, False):
+        classes.setdefault(net, "gate")
+    for net in list(classes):
+        for child, gated in children[net]:
+            if gated:
+                classes.update(dict.fromkeys(below(child), "gated"))
+    if "clk_ring" in sources:
+        classes.update(dict.fromkeys(below(sources["clk_ring"]), "ring"))
+    feeds = sorted(name for name, entry in clocks.items()
+                   if any(inst in macro_names for inst, _, _, _, _ in entry["loads"]))
+    classes.update(dict.fromkeys(feeds, "sram"))
+
+    # Names against the walk
+    misnamed = [name for name in feeds if not name.startswith(FEED_NET_PREFIX)
+                or not clocks[name]["drivers"][0][0].startswith(FEED_BUFFER_PREFIX)]
+    if misnamed:
+        fail(f"SRAM clock pins on {counted(len(misnamed), 'net')} other than the {FEED_NET_PREFIX}* nets of "
+             f"{FEED_BUFFER_PREFIX}* buffers, such as {misnamed[0]}")
+    idle = sorted(name for name in clocks if name.startswith(FEED_NET_PREFIX) and name not in feeds)
+    if idle:
+        fail(f"no SRAM on {counted(len(idle), FEED_NET_PREFIX + '* net')}, such as {idle[0]}")
+    clocked = {inst for name in feeds for inst, _, _, _, _ in clocks[name]["loads"]}
+    unclocked = sorted(macro_names - clocked)
+    if unclocked:
+        fail(f"no clock net reaches {counted(len(unclocked), 'macro')}, such as {unclocked[0]}")
+
+    counts = {}
+    for kind in CLOCK_STYLES:
+        nets = [name for name, found in classes.items() if found == kind]
+        counts[kind] = {"nets": len(nets), "registers": sinks(nets, is_register), "gates": sinks(nets, is_gate)}
+    counts["root"]["delay"] = len(string) - 1
+    return classes, parent, counts
+
+
+def feed_branch(clocks, vias, net, buffer, feed_buffers):
+    """Metal boxes of the routed branch of net that leads to buffer and to no
+    load outside feed_buffers, and the point where it leaves the rest of the
+    net."""
+    entry = clocks[net]
+    shapes = []
+    for token in entry["wire"].split():
+        name, corners = token.split(":")
+        shapes.append((name, tuple(float(value) for value in corners.split(",")), set(vias.get(name, (name,)))))
+    if not shapes:
+        fail(f"clock net {net} has no routed wire")
+
+    def touch(first, second):
+        return bool(first[2] & second[2]) and first[1][0] <= second[1][2] and second[1][0] <= first[1][2] \
+            and first[1][1] <= second[1][3] and second[1][1] <= first[1][3]
+
+    # Each wire is cut where another shape meets it, so that a branch can
+    # leave the trunk part way along one wire.
+    pieces = []
+    for index, (name, box, layers) in enumerate(shapes):
+        if name in vias:
+            pieces.append((name, box, layers))
+            continue
+        axis = 0 if box[2] - box[0] >= box[3] - box[1] else 1
+        cuts = {box[axis], box[axis + 2]}
+        for other, shape in enumerate(shapes):
+            centre = (shape[1][axis] + shape[1][axis + 2]) / 2
+            if other != index and touch(shapes[index], shape) and box[axis] < centre < box[axis + 2]:
+                cuts.add(centre)
+        cuts = sorted(cuts)
+        for low, high in zip(cuts, cuts[1:]):
+            piece = list(box)
+            piece[axis], piece[axis + 2] = low, high
+            pieces.append((name, tuple(piece), layers))
+    links = [[] for _ in pieces]
+    for first, piece in enumerate(pieces):
+        for second in range(first):
+            if touch(piece, pieces[second]):
+                links[first].append(second)
+                links[second].append(first)
+
+    # A pin takes the nearest piece on M1 or its via, because an upper wire
+    # can pass closer over the pin than the via stack that reaches it.
+    lowest = ROUTING_LAYERS[0][0]
+
+    def nearest(x, y, pin):
+        def distance(index):
+            box = pieces[index][1]
+            return math.hypot(max(box[0] - x, 0.0, x - box[2]), max(box[1] - y, 0.0, y - box[3]))
+        index = min(range(len(pieces)), key=lambda index: (
+            lowest not in pieces[index][2] or distance(index) > PIN_REACH, distance(index)))
+        if distance(index) > PIN_REACH:
+            fail(f"the routed wire of {net} ends {distance(index):.1f} um from {pin}")
+        return index
+
+    # Paths from the driver
+    if entry["drivers"]:
+        inst, _, pin, x, y = entry["drivers"][0]
+        start = nearest(x, y, f"{inst}/{pin}")
+    else:
+        port, _, x, y = entry["ports"][0]
+        start = nearest(x, y, f"port {port}")
+    parent = {start: None}
+    pending = [start]
+    while pending:
+        index = pending.pop(0)
+        for other in links[index]:
+            if other not in parent:
+                parent[other] = index
+                pending.append(other)
+
+    # Pieces on the way to the loads that are no SRAM feed buffers
+    shared = set()
+    target = None
+    for inst, _, pin, x, y in entry["loads"]:
+        index = nearest(x, y, f"{inst}/{pin}")
+        if index not in parent:
+            fail(f"the routed wire of {net} does not connect its driver to {inst}/{pin}")
+        if inst == buffer:
+            target = index
+        if inst in feed_buffers:
+            continue
+        while index is not None and index not in shared:
+            shared.add(index)
+            index = parent[index]
+    if target is None:
+        fail(f"{buffer} is not a load of {net}")
+
+    branch = []
+    index = target
+    while index is not None and index not in shared:
+        branch.append(index)
+        index = parent[index]
+    if not branch:
+        tap = pieces[target][1]
+    elif index is None:
+        tap = pieces[start][1]
+    else:
+        last, junction = pieces[branch[-1]][1], pieces[index][1]
+        tap = (max(last[0], junction[0]), max(last[1], junction[1]), min(last[2], junction[2]),
+               min(last[3], junction[3]))
+    metals = {name for name, _, _ in ROUTING_LAYERS}
+    return [pieces[index][1] for index in branch if pieces[index][0] in metals], \
+        ((tap[0] + tap[2]) / 2, (tap[1] + tap[3]) / 2)
+
+
+def draw_clock(database, target, width):
+    import klayout.db as db
+
+    die, macros, _, _, clocks, vias = list_instances(database, clock=True)
+    macro_names = {name for name, _, _ in macros}
+    labels = macro_labels([name for name, _, _ in macros])
+    unrouted = sorted(name for name, entry in clocks.items() if not any(segments(entry["wire"])))
+    if unrouted:
+        fail(f"{counted(len(unrouted), 'clock net')} without a routed wire, such as {unrouted[0]}")
+    classes, parent, counts = clock_tree(clocks, macro_names)
+
+    # Branch from each SRAM feed's tap to its buffer
+    feeds = sorted(name for name, found in classes.items() if found == "sram")
+    feed_buffers = {clocks[name]["drivers"][0][0] for name in feeds}
+    branches, taps = [], set()
+    for name in feeds:
+        boxes, tap = feed_branch(clocks, vias, parent[name], clocks[name]["drivers"][0][0], feed_buffers)
+        branches += boxes
+        taps.add(tap)
+
+    # Wires by class between the macro bodies and their labels
+    sheet = Sheet()
+    wires = {}
+
+    def draw_wires():
+        for kind in CLOCK_DRAW_ORDER:
+            _, color, line = CLOCK_STYLES[kind]
+            wires[kind] = sheet.layer(color, width=line)
+        for name, kind in classes.items():
+            for box in segments(clocks[name]["wire"]):
+                wires[kind].insert(db.DBox(*box))
+        for box in branches:
+            wires["sram"].insert(db.DBox(*box))
+
+    body, frame = draw_macros(sheet, [box for _, _, box in macros], labels, overlay=draw_wires,
+                              colors=(FAINT_MACRO_FILL, FAINT_MACRO_FRAME, FAINT_LABEL))
+    marks = sheet.layer(INK, pattern=1, width=2)
+    half = TAP_SIZE / 2
+    for x, y in taps:
+        marks.insert(db.DBox(x - half, y - half, x + half, y + half))
+    die_box = db.DBox(*die)
+    sheet.layer(INK, pattern=1, width=2).insert(die_box)
+
+    # Ports, title and legend
+    ink = sheet.layer(INK)
+    for entry in clocks.values():
+        for port, _, x, _ in entry["ports"]:
+            ink.insert(text(port, x, die_box.top + 2.5, 0.8 * LABEL_SIZE))
+    title = f"{os.path.splitext(os.path.basename(database))[0]}: {len(clocks):,} clock nets by tree"
+    ink.insert(text(title, die_box.left, die_box.top + 8.0, 1.3 * LABEL_SIZE, align="left"))
+    captions = {
+        "root":    f"{counts['root']['nets']} nets, {counts['root']['delay']} delay buffers",
+        "gate":    f"{counts['gate']['nets']} nets to {counts['gate']['gates']} clock gates",
+        "ungated": f"{counts['ungated']['nets']} nets, {counts['ungated']['registers']:,} registers",
+        "gated":   f"{counts['gated']['nets']:,} nets, {counts['gated']['registers']:,} registers",
+        "sram":    f"{counts['sram']['nets']} nets and the branch from each tap",
+        "ring":    f"{counts['ring']['nets']} nets, {counts['ring']['registers']:,} registers",
+    }
+    entries = [([wires[kind]], f"{CLOCK_STYLES[kind][0]}, {captions[kind]}") for kind in CLOCK_STYLES]
+    entries += [([marks], f"tap where SRAM feeds leave the tree, {len(taps)}"),
+                ([body, frame], f"SRAM macro, {len(macros)}")]
+    row = draw_legend(sheet, entries, die_box.left, die_box.right, die_box.bottom - 5.0)
+    note = "wires as routed, vias not drawn"
+    ink.insert(text(note, die_box.left, row - 4.5, 0.8 * LABEL_SIZE, align="left"))
+
+    print("layout_picture: " + ", ".join(f"{kind} {counts[kind]['nets']}" for kind in CLOCK_STYLES) + " clock nets")
+    frame_box = db.DBox(die_box.left - 2.0, row - 7.5, die_box.right + 2.0, die_box.top + 12.0)
+    print("layout_picture: {} {} x {}".format(target, *sheet.render(target, width, frame_box)))
+
+
 def main():
     parser = argparse.ArgumentParser(prog="layout_picture.py")
     modes = parser.add_subparsers(dest="mode", required=True)
@@ -728,16 +1131,23 @@ def main():
     change.add_argument("target")
     change.add_argument("--width", type=int, default=1800)
     change.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"))
+    clock = modes.add_parser("clock", help="clock nets as routed, coloured by tree")
+    clock.add_argument("database")
+    clock.add_argument("target")
+    clock.add_argument("--width", type=int, default=1800)
     listing = modes.add_parser("dump", help="instance and wire listing, run under openroad -python")
     listing.add_argument("database")
     listing.add_argument("target")
     listing.add_argument("--routing", action="store_true", help="add the wire shapes of every signal net")
+    listing.add_argument("--clock", action="store_true", help="add the pins and wires of every clock net")
     args = parser.parse_args()
 
     if args.mode == "dump":
-        dump(args.database, args.target, args.routing)
+        dump(args.database, args.target, args.routing, args.clock)
     elif args.mode == "units":
         draw_units(args.database, args.target, args.width)
+    elif args.mode == "clock":
+        draw_clock(args.database, args.target, args.width)
     elif args.mode == "change":
         if args.window and (args.window[0] >= args.window[2] or args.window[1] >= args.window[3]):
             fail("the window needs X0 < X1 and Y0 < Y1")

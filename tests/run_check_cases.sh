@@ -97,6 +97,9 @@ run_refusal() {
   if "$@" >"$log" 2>&1; then
     printf 'WRONG %-26s exit 0, expected a refusal (log %s)\n' "$name" "$log"
     failures=$((failures + 1))
+  elif grep -q '^Traceback ' "$log"; then
+    printf 'WRONG %-26s crashed instead of refusing (log %s)\n' "$name" "$log"
+    failures=$((failures + 1))
   else
     printf 'ok    %-26s refused: %s\n' "$name" "$(tail -1 "$log")"
   fi
@@ -104,6 +107,8 @@ run_refusal() {
 
 PICTURES="$ROOT/tests/cases/pictures"
 run_refusal picture_bad_listing   "$PYTHON_EXE" "$ROOT/scripts/layout_picture.py" units "$PICTURES/bad_listing.txt" "$WORK/bad.png"
+run_refusal picture_bad_clock     "$PYTHON_EXE" "$ROOT/scripts/layout_picture.py" clock "$PICTURES/bad_clock_listing.txt" \
+  "$WORK/bad.png"
 run_refusal ir_map_bad_voltage    "$PYTHON_EXE" "$ROOT/scripts/ir_map.py" "$PICTURES/bad_voltage.csv" VDD "$WORK/bad.png"
 run_refusal ir_map_bad_def        "$PYTHON_EXE" "$ROOT/scripts/ir_map.py" "$PICTURES/small_voltage.csv" VDD "$WORK/bad.png" \
   --def "$PICTURES/bad_macro_placement.def"

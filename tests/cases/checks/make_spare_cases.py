@@ -19,7 +19,7 @@ UNITS = 1000
 # Spares taken in the used case. The AOI21 serves as a NOR2 with A2 moved to
 # the high tie net, and the buffer is the only one of its group.
 USED_GATES = (
-    ("spare_g1_1_aoi21", "eco_nor", (("A1", "eco_in_a"), ("A2", "spare_g1_1_high"), ("B", "eco_in_b")),
+    ("spare_g1_1_aoi21a", "eco_nor", (("A1", "eco_in_a"), ("A2", "spare_g1_1_high"), ("B", "eco_in_b")),
      "NOR2", "case gate, A2 tied high"),
     ("spare_g2_0_buf", "eco_buffered", (("A", "eco_in_c"),), "BUF", "case buffer"),
 )
@@ -109,8 +109,9 @@ def write_def(path, group, pins, widths, variant):
                     else:
                         nets[f"{prefix}_{tie}"].append((f"{prefix}_{name}", pin))
 
-    # Logic cells over the whole die, four deep for the count case
-    depth = 4 if variant == "crowded" else 1
+    # Logic cells over the whole die, five deep for the count case, which puts
+    # 12 groups of 26 spares under 1%
+    depth = 5 if variant == "crowded" else 1
     columns = int(DIE[0] / LOGIC_PITCH)
     rows = int(DIE[1] / LOGIC_PITCH)
     index = 0
