@@ -55,7 +55,8 @@ FLOORPLAN_INPUTS := flow/floorplan.mk $(wildcard flow/floorplan/*.tcl) $(wildcar
                     flow/scan/swap_flops.tcl flow/hooks/set_rc.tcl
 PLACE_GP_INPUTS  := flow/scan/stitch_chains.tcl flow/spares/insert_spares.tcl flow/hooks/post_global_place.tcl flow/hooks/checks.tcl
 PLACE_INPUTS     := flow/hooks/post_detail_place.tcl flow/spares/fix_spares.tcl
-CTS_INPUTS       := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/scan/restitch_chains.tcl flow/hooks/clock_routes.tcl
+CTS_INPUTS       := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/port_registers.tcl \
+                    flow/scan/restitch_chains.tcl flow/hooks/clock_routes.tcl
 ROUTE_INPUTS     := flow/hooks/post_global_route.tcl flow/hooks/clock_routes.tcl
 FINAL_INPUTS     := flow/hooks/post_final_report.tcl
 
@@ -138,7 +139,33 @@ ECO_COMMAND = mkdir -p $(ECO_DIR) $(ECO_RESULTS) && \
   $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 eco: final
-	$(call stage,eco,final,flow/eco/eco_fix.tcl,$(ECO_COMMAND))
+	$(call stage,eco,final,flow/eco/eco_fix.tcl flow/hooks/port_registers.tcl,$(ECO_COMMAND))
+
+# Nets whose wires the ECO changed, by class against the lists that the ECO
+# session writes (Implementation Flow, section 3.7). The router's repair
+# passes still change nets outside the lists, so make signoff records that
+# verdict and fails only when the count cannot be made. Its failing case must
+# fail.
+ECO_WIRES = LIRA_BEFORE=$(ORFS_RESULTS)/6_final.odb LIRA_AFTER=$(1) LIRA_REPORT=$(2) \
+  LIRA_CHANGED=$(ECO_DIR)/eco_changed_nets.txt LIRA_NEIGHBOURS=$(ECO_DIR)/eco_neighbour_nets.txt \
+  LIRA_SWAPPED=$(ECO_DIR)/eco_swapped_cells.txt \
+  openroad -no_splash -exit $(ROOT)/scripts/eco_wire_changes.tcl
+
+.PHONY: report-eco-wires report-eco-wires-bad
+report-eco-wires:
+	$(call ECO_WIRES,$(ECO_DIR)/7_eco_routed.odb,$(ECO_DIR)/eco_wire_changes.rpt) | tee $(ECO_DIR)/eco_wire_changes.log
+
+# One net outside the lists moved a track north on a copy of the ECO's database
+report-eco-wires-bad:
+	LIRA_AFTER=$(ECO_DIR)/7_eco_routed.odb LIRA_BAD_ODB=$(BUILD_DIR)/eco_moved_net.odb \
+	  LIRA_CHANGED=$(ECO_DIR)/eco_changed_nets.txt LIRA_NEIGHBOURS=$(ECO_DIR)/eco_neighbour_nets.txt \
+	  LIRA_SWAPPED=$(ECO_DIR)/eco_swapped_cells.txt \
+	  openroad -no_splash -exit $(ROOT)/tests/cases/eco_wire_changes_bad.tcl | tee $(BUILD_DIR)/eco_moved_net_case.log
+	! $(call ECO_WIRES,$(BUILD_DIR)/eco_moved_net.odb,$(BUILD_DIR)/eco_moved_net.rpt) | tee $(BUILD_DIR)/eco_moved_net.log
+	grep -q "^FAIL: " $(BUILD_DIR)/eco_moved_net.log
+	net=$$(sed -n 's/^eco_wire_changes_bad: net \(.*\) moved [0-9]* dbu north$$/\1/p' $(BUILD_DIR)/eco_moved_net_case.log); \
+	  NET="$$net" awk '$$1 == "other" && $$NF == ENVIRON["NET"] {found = 1} END {exit !found}' $(BUILD_DIR)/eco_moved_net.rpt
+	@echo "report-eco-wires-bad: the moved net failed the count as expected"
 
 # -----------------------------------------------------------------------------
 # Metal-only changes on the base
@@ -241,8 +268,10 @@ signoff:
 	$(MAKE) --no-print-directory -k views views-compare || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan-bad check-clock-routes-bad metal-eco-bad early ci-integration \
-	  || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan-bad check-clock-routes-bad metal-eco-bad report-eco-wires-bad \
+	  early ci-integration || status=1; \
+	$(MAKE) --no-print-directory report-eco-wires || \
+	  grep -q "^FAIL: [0-9]* nets outside the ECO's lists changed" $(ECO_DIR)/eco_wire_changes.log || status=1; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
 

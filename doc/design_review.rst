@@ -608,3 +608,110 @@ in the following table.
      - A RESET is written right after an abandoned ENABLE, and its ABORT must
        follow its WRITE response.
      - command_after_abandoned (``test=ring_reset``)
+
+7. Release 1.3
+==============
+
+Release 1.3 rebuilds the base with release 1.2's RTL to recover area and
+power from the clock and hold work of release 1.1. Each finding of that work
+was written up as a case, and the cases are given in the following table.
+Runs 31 to 39 are CTS trials on one placement of the folded RTL, and their
+hold buffers are counted at CTS by ``make report-hold-buffers``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Every SRAM was clocked after the registers that launch into it, up to
+       70 ps at FF, because its clock buffer hung one level above the
+       nearest ungated leaf. An SRAM input needs 50 ps of hold, and 2,061 of
+       the 3,109 hold buffers at CTS sat on SRAM inputs (run 31).
+     - high
+     - Each SRAM clock buffer is fed from the nearest ungated-tree net whose
+       arrival leads the mean launch arrival by 30 to 50 ps at FF, with the
+       delay of the new wire measured and the feed moved again when late.
+     - runs 32, 34 and 36 to 41
+   * - R2
+     - An earlier SRAM clock takes setup from the paths into the SRAM
+       inputs.
+     - medium
+     - Setup into the SRAM inputs was read at SS for every trial. It kept at
+       least 169 ps at CTS (run 36), and the paths out of the SRAMs gained.
+     - ``scripts/report_clock_tree.tcl``, sign-off slack
+   * - R3
+     - The string of delay buffers in front of the register tree made the
+       ungated registers arrive 29 ps after the gated ones at FF, so the
+       SRAM feeds had no early net near most macros.
+     - medium
+     - Delay buffers are taken out of the string while the ungated mean
+       stays more than 5 ps after the gated mean. The hold buffers on SRAM
+       inputs fell from 452 to 360 at CTS (runs 34 to 36). The median skew of the
+       hold chains between ungated and gated registers fell from 35.3 to
+       5.0 ps, but their count did not (263 and 274), since the spread of
+       both trees is unchanged.
+     - runs 36, 40 and 41
+   * - R4
+     - The tree builder's options for the gate tree (macro clustering of 8
+       within 40 um, ``-balance_levels``) and ``-delay_buffer_derate`` were
+       expected to shorten the strings.
+     - low
+     - Not kept. Clustering and balanced levels raised the hold buffers
+       between clock gates from 725 to 1,054 (run 33), and the derate left the
+       tree unchanged (run 35).
+     - runs 33 and 35
+   * - R5
+     - A scan link into a leaf group whose clock arrives later needs a hold
+       buffer in shift, and the groups followed the chain's U order alone.
+     - low
+     - Within each run of four groups the groups go in falling order of
+       arrival. The hold buffers on scan links at CTS fell from 497 to 445
+       for 2.6% more scan distance (runs 36 and 37). The links between runs still
+       cross in either direction.
+     - run 37
+   * - R6
+     - A clock net routed far longer than CTS estimated (run 16, 182 um for
+       a 64 um pin box) was found only after hold repair had failed.
+     - high
+     - ``flow/hooks/clock_routes.tcl`` records each clock net's Steiner
+       length at CTS and stops global routing, before repair, on a net
+       routed over 2.0 times and 60 um over its estimate. A copy with one
+       leaf buffer moved 100 um fails it.
+     - ``make check-clock-routes-bad``, runs 40 and 41
+   * - R7
+     - The stage hashes held the absolute path of the platform copy and of
+       the build folder, so a checkout at another path reran every stage.
+     - low
+     - Paths inside the project enter the hash relative to its root, in the
+       inputs and in the command.
+     - a second checkout on run 41's build
+   * - R8
+     - Release 1.2's change took every NOR-type, AND2 and OR2 cell of the
+       four spare groups beside the core port and the counters.
+     - medium
+     - Each group holds a third NOR2 and a second AND2, OR2, AOI21 and
+       OAI21 (Implementation Flow, section 7.2).
+     - ``make check-spare-grid``
+   * - R9
+     - The metal-only stage and its check were written for the error-counter
+       clear and a digest of release 1.1's base.
+     - low
+     - The stage takes any patch on the base of ``make eco``, sign-off's
+       frozen check takes that base as its start, and a patch that resizes a
+       base cell must be refused.
+     - ``make metal-eco-bad``, the one-gate change on a copy
+   * - R10
+     - A larger SRAM lead, longer runs of chain groups and SRAM feeds from
+       the register tree alone were tried for fewer hold buffers.
+     - low
+     - Not kept. A 40 ps lead with runs of eight (run 38) cut the SRAM and
+       scan classes to 229 and 360 but raised the functional ones between
+       clock gates from 442 to 601, a cause not traced, for 1,524 in all
+       against 1,537 (run 37). Feeds from the register tree alone (run 39) left
+       978 on SRAM inputs.
+     - runs 38, 39

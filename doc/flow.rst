@@ -124,16 +124,44 @@ leaf net follow one another, and the groups keep the U order by their mean
 place in it. A link between two leaf nets sees the skew between the branches,
 across clock gates too, and needs hold buffers in shift. On run 05's tree the
 leaf changes along the chains fell from 6,172 to 971 for 1.4% more scan wire.
-Repair buffers left without a load are removed.
+Within each run of four groups along a chain, the groups are put in falling
+order of their clock arrival at FF, so that a link inside a run goes from a
+later to an earlier branch and needs no hold buffer. The runs keep the U
+order, so the chain still crosses the die as placed. On run 37 this cut the
+hold buffers on scan links at CTS from 497 to 445 for 2.6% more flop-to-flop
+distance than the placement-time order. Repair buffers left without a load
+are removed.
 
 3.4 Clock tree
 --------------
 
 ``LAYER_PARASITICS_FILE`` estimates clock wires on M5 in every stage.
 ``flow/hooks/pre_cts.tcl`` disconnects the 30 macro clock pins so that the tree
-builder does not put the SRAMs on a separate macro tree.
-``flow/hooks/post_cts.tcl`` gives each macro a clock buffer beside its clock
-pins, driven from the net one level above the nearest ungated leaf, gives the
+builder does not put the SRAMs on a separate macro tree. The tree builder
+runs with its stock options; macro clustering of 8 gates within 40 um and
+``-balance_levels`` (run 33) raised the hold buffers between clock gates
+from 725 to 1,054, and ``-delay_buffer_derate 0.5`` (run 35) left the tree
+unchanged.
+
+``flow/hooks/post_cts.tcl`` first shortens the string of BUFx24 delay buffers
+that the tree builder puts between the ``clk_core`` port and the root of the
+register tree (``clkbuf_regs_0_clk_core``) to balance the ungated registers
+against the gated ones. Its estimate of the gated latency is high, and after
+the tree the ungated registers arrived 29 ps after the gated ones at FF
+(run 34). Delay buffers are taken out, the last one first, while the ungated mean
+arrival stays more than 5 ps after the gated mean; two of four went in run 36.
+
+Each macro then gets a clock buffer beside its clock pins. The buffer is fed
+from the nearest net of the ungated tree, the gate tree included, whose
+early arrival plus the buffer's own delay leads the mean clock arrival of the
+registers that launch into the macro's inputs by 30 to 50 ps at FF. The
+delay through the buffer and its new wire is measured after each move and a
+macro that lands late moves again, three rounds at most. An SRAM input needs
+50 ps of hold at every corner, and beside a leaf the SRAM clock arrived up to
+70 ps after those registers, which cost 2,053 hold buffers in release 1.1.
+The earlier clock takes the same time from setup into the SRAM inputs, which
+kept at least 169 ps at SS (run 36), and gives it to the paths out of the SRAMs.
+The hook then gives the
 registers that sink clustering left more than 20 um from their leaf buffer
 a BUFx4 of their own at their centroid (run 11 had two such registers 30 um
 away on M2 and M3, with 66 ps of clock slew at TT against the 60 ps that
@@ -145,21 +173,36 @@ apply to every repair_design. The views before routing read the worst hold
 paths 19 to 22 ps better than sign-off (Correlation 1.0, section 3.3), so a
 larger hold margin buys buffers on many paths without making the worst one
 safe. Run 08 added 7,091 hold buffers at 20 ps and run 09 3,114 at 10 ps. The
-ECO closes hold on the extracted view. A macro clock driven from two levels
-above the leaf (run 10) left hold at the macro inputs unrepaired and was not
-kept. Registers on port paths, as func times them with the test controls
+ECO closes hold on the extracted view. Registers on port paths, as func times them with the test controls
 held, keep their leaf: in run 12 the extra buffer put them up to 80 ps after
 the mean arrival that the port budgets count from, and sign-off allows
 62.5 ps. Run 13 added 40 buffers for 99 registers.
 ``SKIP_CTS_REPAIR_TIMING`` = 1 keeps the stock repair from running
-before the port budgets follow the tree.
+before the port budgets follow the tree. Last, the hook records the Steiner
+length of every clock net, as the placement estimate sees it, in the database
+(section 3.5).
 
 3.5 Routing
 -----------
 
 Signals route on M2 to M6 and clocks on M4 to M6. M7 holds the power grid
 and the reserved tracks of the host buses, so the abstract's M7 obstructions
-stay those of release 1.0. Global routing of run 09 used 30.8% of the
+stay those of release 1.0.
+
+``SKIP_INCREMENTAL_REPAIR`` = 1 stops the stock repair after global routing,
+and ``flow/hooks/post_global_route.tcl`` runs it in the stock order after a
+check of the clock routes (``flow/hooks/clock_routes.tcl``). The check
+compares each clock net's global-route length with the Steiner length that
+CTS recorded, which is the net's estimated wire capacitance over the clock
+wire's capacitance per um, and stops the stage when a net is routed more
+than 2.0 times and more than 60 um over its estimate. In run 16 a mid-level
+net of a gated tree was routed 182 um for a 64 um pin box, and hold at global
+routing fell to -136.5 ps. On release 1.2's tree the largest ratio of a net
+more than 60 um over was 1.58, and the largest excess of a net above 2.0
+times was 41.4 um. The check writes the worst 20 ratios to
+``clock_routes.rpt`` in the reports folder. ``make check-clock-routes-bad``
+moves one leaf buffer of a copy of ``4_cts.odb`` by 100 um, routes it and must
+see the check fail on that net. Global routing of run 09 used 30.8% of the
 resources on M2 to M6 with no overflow.
 
 3.6 Final report
@@ -306,46 +349,50 @@ moves one pin to the wrong edge and must make it fail.
 The targets of the project's Makefile are listed in the following table. Each
 flow stage reruns only when the SHA-256 of its inputs, its command or the
 previous stage's stamp has changed. Stamps are kept in ``build/lira_oct/stamps``.
-The hash takes the platform copy by its absolute path, so a checkout in
-another folder reruns every stage from synthesis.
+Paths inside the project enter the hash relative to the project's root, in
+the list of inputs and in the command, so a checkout at another path that
+shares the build folder finds every stage up to date.
 
-=======================  ===========================================================
-Target                   Work
-=======================  ===========================================================
-``platform``             derives the seven-metal platform
-``synth`` to             run the flow up to that stage
+=========================  ===========================================================
+Target                     Work
+=========================  ===========================================================
+``platform``               derives the seven-metal platform
+``synth`` to               run the flow up to that stage
 ``final``
-``place-gp``             the flow through global placement
-``eco``                  the routed-database ECO and its final report and GDS
-``views``                GDS, LEF abstract, Liberty for SS, TT and FF (one session
-                         each), netlist, chain table, SPEF and SDC into
-                         ``build/views`` (Lira-OCT Integration Notes, section 2)
-``integration-check``    two abstracts on the NIC's grid with buses on the
-                         reserved tracks, and its two failing placements
-``ci``                   the test command: bench, coverage and mutants of release
-                         1.2, the check scripts' failing cases, then ``ci-flow``,
-                         ``early`` and ``ci-integration`` on the base
-``ci-flow``              the flow through legalized placement, then the floorplan
-                         check on the good and the moved-pin database
-``check-floorplan``      the floorplan check on ``3_place.odb``
-``early``                ``signoff run --early`` on the placed database
-``bench``                ``signoff run --only lock,design,bench`` on the patched
-                         sources of release 1.2
-``model``                the Murphi models in ``model/murphi``
-``eco-rtl``              the patches of ``eco/`` applied to a copy of the sources
-``eco-synth``            the flow's synthesis of that copy
-``base-digest``          the rebuilt base against ``eco/base_1_1.digest``
-``metal-eco``            the metal-only change of release 1.2 (section 7.5), rerun
-                         only when the RTL patch or its own scripts change
-``fence-proofs``         the proofs of two fence-unit mutants and their control
-                         mutant, outside CI
-``report-clear-paths``   worst setup, hold and slew through the change's new nets
-``signoff``              the base and its ECO from an empty build folder, the
-                         digest, the metal-only change, the views, the floorplan
-                         check, the own checks, the failing cases, the flow checks
-                         of ``ci-flow``, ``early`` and ``ci-integration``, and
-                         ``signoff run signoff/lira_oct_eco.toml``
-=======================  ===========================================================
+``place-gp``               the flow through global placement
+``eco``                    the routed-database ECO and its final report and GDS
+``views``                  GDS, LEF abstract, Liberty for SS, TT and FF (one session
+                           each), netlist, chain table, SPEF and SDC into
+                           ``build/views`` (Lira-OCT Integration Notes, section 2)
+``integration-check``      two abstracts on the NIC's grid with buses on the
+                           reserved tracks, and its two failing placements
+``ci``                     the test command: bench, coverage and mutants, the check
+                           scripts' failing cases, then ``ci-flow``, ``early`` and
+                           ``ci-integration``
+``ci-flow``                the flow through legalized placement, then the floorplan
+                           check on the good and the moved-pin database
+``check-floorplan``        the floorplan check on ``3_place.odb``
+``check-clock-routes``     the clock-route check on ``5_1_grt.odb`` (section 3.5)
+``check-clock-routes-bad`` the same check on a copy with one leaf buffer moved,
+                           which must fail
+``early``                  ``signoff run --early`` on the placed database
+``bench``                  ``signoff run --only lock,design,bench``
+``model``                  the Murphi models in ``model/murphi``
+``report-hold-buffers``    hold-buffer classes at FF of the final database, or of
+                           ``HOLD_ODB`` (a CTS or global-route database) on the
+                           flow's estimate
+``metal-synth``            the flow's synthesis of changed RTL, apart from the base
+``metal-eco``              a metal-only change, ``METAL_PATCH=FILE``, on the base
+                           (section 7.5)
+``metal-eco-bad``          a patch that resizes a base cell, which must be refused
+``report-metal-paths``     worst setup, hold and slew through a change's new nets
+``fence-proofs``           the proofs of two fence-unit mutants and their control
+                           mutant, outside CI
+``signoff``                the base and its ECO from an empty build folder, the
+                           views, the floorplan check, the own checks, the failing
+                           cases, ``early`` and ``ci-integration``, and
+                           ``signoff run signoff/lira_oct.toml``
+=========================  ===========================================================
 
 ``NUM_CORES`` defaults to 10 and can be set on the command line, as can
 ``BUILD`` for another build folder, for example
@@ -377,9 +424,9 @@ every group centroid, or when fewer than 700 spare cells result, and writes
 each group's origin, centroid and shift to ``spare_cells.txt`` in the
 reports folder.
 
-Release 1.1 aims at no more than 67,500 placed cells, so the specification's
-1% comes to 675 spare cells. The grid gives 40 groups of 21 spare cells, that
-is 840 spare cells and 80 tie cells.
+The block has fewer than 67,500 placed cells, so the specification's 1% comes
+to at most 675 spare cells. The grid gives 40 groups of 26 spare cells, that
+is 1,040 spare cells and 80 tie cells.
 
 7.2 Group contents
 ------------------
@@ -396,15 +443,15 @@ Cell suffix    Cell                      Count  Inputs tied to
 ``inv0/1``     INVx1_ASAP7_75t_R         2      low
 ``buf``        BUFx2_ASAP7_75t_R         1      low
 ``nand2a/b``   NAND2x1_ASAP7_75t_R       2      high
-``nor2a/b``    NOR2x1_ASAP7_75t_R        2      low
-``and2``       AND2x2_ASAP7_75t_R        1      high
-``or2``        OR2x2_ASAP7_75t_R         1      low
+``nor2a/b/c``  NOR2x1_ASAP7_75t_R        3      low
+``and2a/b``    AND2x2_ASAP7_75t_R        2      high
+``or2a/b``     OR2x2_ASAP7_75t_R         2      low
 ``nand3``      NAND3x1_ASAP7_75t_R       1      high
 ``nor3``       NOR3x1_ASAP7_75t_R        1      low
 ``and3``       AND3x1_ASAP7_75t_R        1      high
 ``or3``        OR3x1_ASAP7_75t_R         1      low
-``aoi21``      AOI21x1_ASAP7_75t_R       1      low
-``oai21``      OAI21x1_ASAP7_75t_R       1      low
+``aoi21a/b``   AOI21x1_ASAP7_75t_R       2      low
+``oai21a/b``   OAI21x1_ASAP7_75t_R       2      low
 ``aoi22``      AOI22x1_ASAP7_75t_R       1      low
 ``oai22``      OAI22x1_ASAP7_75t_R       1      low
 ``ao22``       AO22x1_ASAP7_75t_R        1      low
@@ -414,6 +461,19 @@ Cell suffix    Cell                      Count  Inputs tied to
 ``tielo``      TIELOx1_ASAP7_75t_R       1      drives the low net
 ``tiehi``      TIEHIx1_ASAP7_75t_R       1      drives the high net
 =============  ========================  =====  ==============
+
+The mix follows the use of release 1.2's metal-only change, which took 37
+cells from the four groups beside the core port and the error counters
+(g6_3, g6_4, g7_3 and g7_4). The counters' reset and clear drivers were NOR2
+functions, made from NOR2, NOR3, AOI21, OAI21, AOI22 and OAI22 cells with
+inputs moved to a tie net, and once those ran out from AND2 and AND3 cells
+on the active-low reset nets. The strobes and the command decode took OR2,
+OR3 and AND2 cells. Each of the four groups gave up its only AND2 and OR2,
+three of them their AOI and OAI cells, and 790 spare cells were left. Each
+group therefore holds a third NOR2 and a second AND2, OR2, AOI21 and OAI21,
+which adds 200 cells to the 840 of release 1.1. The groups are the same
+everywhere, because a rebuilt base places the core port and the counters
+anew.
 
 A group's instances are named ``spare_g<column>_<row>_<suffix>`` and its tie
 nets ``spare_g<column>_<row>_low`` and ``spare_g<column>_<row>_high``. Outputs
@@ -469,81 +529,46 @@ a group centroid, and ``make check-spare-grid`` passed on the signed-off
 database, as did equivalence and gate-level simulation. The groups are drawn
 in ``runs/run13_units.png``.
 
-7.5 Metal-only change of release 1.2
-------------------------------------
+7.5 Metal-only changes
+----------------------
 
-Release 1.2 adds the error-counter clear (Interface Specification, section
-7.4) on the metal layers of release 1.1. The RTL, flow scripts and
-constraints of release 1.1 are kept as they are, so ``make eco`` rebuilds the
-base layout, and the change is a stage of its own on that database. The RTL,
-model and testbench changes are patches in ``eco/``, which ``make eco-rtl``
-applies to a copy of the sources in ``build/lira_oct/eco_src``. ``make
-eco-synth`` synthesizes that copy with the flow's own synthesis settings, and
-sign-off compares the changed layout with this netlist and with the patched
-RTL.
+A late functional fix on this base is made on the metal layers with the spare
+cells, as release 1.2's error-counter clear was made on release 1.1 (commit
+``db076e5`` holds that change's derivation script and the digest of its
+base). The fix is made in the RTL, model and bench as usual, and the layout
+change is written as a patch file in Tcl that sets two lists:
 
-The base is proved equal to release 1.1 before the change is made.
-``scripts/base_digest.tcl`` writes a sorted dump of the base database, with
-every instance (master, location, orientation and status), its connections,
-the signal wires and vias by layer, the power wires by layer, the fill, the
-rows, tracks, pins, obstructions and via definitions, and gives a SHA-256 for
-each part and for the whole. The flow places no metal fill, so the fill part
-is the only one that may be empty. ``eco/base_1_1.digest`` holds the digest
-of a clean build of release 1.1 (commit ``f882de3``) at 10 threads, and
-``make base-digest`` compares the rebuilt base with it. The comparison is the
-first step of ``make metal-eco`` and stops it on any difference.
-``make base-digest-bad`` moves one cell of a copy of the base by one site and
-must see the comparison fail on the instances part. The GDS carries its write
-time, so it is not compared.
+=================  ==================================================================
+List               Entry
+=================  ==================================================================
+``eco_gates``      ``{spare output_net {{pin net} ...} function label}`` for each spare
+                   cell used; the output net is new or an existing one
+``eco_rewires``    ``{instance pin old_net new_net}`` for each base pin moved
+=================  ==================================================================
 
-The change is derived and mapped as follows.
+``make metal-netlist`` writes the base's cells, places and connections, from
+which the patch is written. ``make metal-synth`` synthesizes the changed RTL
+with the flow's own settings in a folder of its own, and ``make metal-eco
+METAL_PATCH=FILE`` applies the patch to the base of ``make eco`` in one
+OpenROAD session (``eco/metal_eco.tcl``). Neither rebuilds the base, since
+the changed RTL would make every base stage rerun. The session lifts the
+dont_touch mark of each used spare and tie net for the edit and sets it
+again, stops when any cell was added, removed, moved or resized, removes the
+wires of every changed net, closes the incremental global route and runs the
+detailed router on M2 to M6. Pins without an access point (DRT-1231) lose
+their nets' wires and are routed again, three attempts at most. The stage
+fails when the router leaves a violation. The result goes through the flow's
+final report and GDS merge as the variant ``metal``.
 
-1. ``eco/dump_netlist.tcl`` writes the base's cells, places and connections.
-2. ``eco/derive_patch.py`` finds the nets that the change attaches to by
-   their logic function, computed from the Liberty functions over random
-   register states: the decode state and write flag of the core port, its
-   decode of the error-counter addresses, the ring node's core-access term
-   and, for every bit of the eight counters, the pin at which the active-low
-   core reset forces the next state to zero.
-3. It maps the new logic onto free spare cells, the counters' reset drivers
-   first, since their slew depends on their place, then the strobes beside
-   those drivers, then the decode of the core port and the ring node. Each
-   gate takes the nearest spare of its function within a reach (25 um for a
-   driver, 24 um for a strobe, 30 um for the decode, 50 um in the ring
-   domain). A cell may stand for a smaller function with an input moved to
-   its group's other tie net, for example an AOI21 with A2 tied high as a
-   NOR2. When the near groups run out of NOR-type cells, a counter takes
-   AND-type drivers on the active-low reset nets and an active-low strobe.
-4. Before it writes the patch, it simulates the patched netlist over 1,024
-   random register states and checks that the core port's registers follow
-   the old logic with a clear taken as a read, that the snapshot enable and
-   the write capture are unchanged, that each counter keeps its next state
-   and is zero under its own strobe alone, and that the ring node follows the
-   widened core-access term. Any difference stops the stage.
-5. ``eco/metal_eco.tcl`` applies the patch to the base in one OpenROAD
-   session. It lifts the dont_touch mark of each used spare and tie net for
-   the edit and sets it again, checks that no cell was added, removed, moved
-   or resized, removes the wires of every changed net, closes the
-   incremental global route and runs the detailed router on M2 to M6. Pins
-   without an access point (DRT-1231) lose their nets' wires and are routed
-   again, three attempts at most. The stage fails when the router leaves a
-   violation.
-6. The result goes through the flow's final report and GDS merge as the
-   variant ``metal``, which the views, the own checks and sign-off read.
-
-Used spare cells keep their names, so sign-off's frozen check counts no cell
-added or removed. Sign-off's ``[frozen]`` table takes the base as its start
-and keeps the base layers (cells, places and fill, without exception),
-placement, clock tree, ports, pins, pin order and outline, and the layers V6
-and M7. It is the proof that the base layers are unchanged. M1 is not held,
-because the V1 vias to a used spare's pins change it. ``make
-check-spare-grid`` reads the patch's list of used spares: a used spare may
-drive loads, every other spare must still be tied and unloaded, the share
-counts only the unused ones, and each group that gave up its only cell of a
-kind is listed.
-
-The clear needs no new register, so no spare flop is used. The scan chains,
-the scan check and the scan patterns are those of release 1.1.
-
-``make metal-eco-bad`` turns one counter bit's reset AND gate into an OR gate
-in a copy of the base netlist and must see the derivation fail.
+``signoff run signoff/lira_oct_metal.toml`` signs the change off against
+the changed RTL and ``make metal-synth``'s netlist. Its ``[frozen]`` table
+takes the base as its start and keeps the base layers (cells, places and
+fill), placement, clock tree, ports, pins, pin order and outline, and the
+layers V6 and M7. M1 is not held, because the V1 vias to a used spare's pins
+change it. ``make check-spare-grid`` with the patch as its list of used
+spares checks that every other spare is still tied and unloaded, counts the
+spares left and names each group that gave up its only cell of a kind.
+``make report-metal-paths`` gives the worst setup, hold and slew through the
+new nets, one session for each mode and corner, on sign-off's extraction.
+``make metal-eco-bad`` gives the session a patch that resizes one base cell
+and must see it refused before any wire is touched.

@@ -513,24 +513,29 @@ def open_timing(args):
             odb_session.fail(CHECK, f"missing Liberty file {lib}")
         run(f"read_liberty {{{lib}}}")
     run(f"read_db {{{args.database}}}")
-    if args.spef:
-        if not Path(args.spef).is_file():
-            odb_session.fail(CHECK, f"missing SPEF {args.spef}")
-        run(f"read_spef {{{args.spef}}}")
-    elif args.parasitics:
-        # A database before routing takes the flow's own estimate, with clock
-        # wires on M5 as the flow sets them.
-        if not args.rc or not Path(args.rc).is_file():
-            odb_session.fail(CHECK, f"missing RC script {args.rc}")
-        run(f"source {{{args.rc}}}")
-        run(f"estimate_parasitics -{args.parasitics}")
-    else:
-        odb_session.fail(CHECK, "timing needs --spef or --parasitics")
+    # A SPEF goes in before the constraints, so that the port budgets take
+    # their reference pins from the routed latencies. An estimate comes after
+    # them, because it gives clock nets the clock wire RC only once the clocks
+    # exist.
     run("set ::clock_tree_built 1")
     for sdc in args.sdc:
         if not Path(sdc).is_file():
             odb_session.fail(CHECK, f"missing SDC {sdc}")
-        run(f"read_sdc {{{sdc}}}")
+    if args.spef:
+        if not Path(args.spef).is_file():
+            odb_session.fail(CHECK, f"missing SPEF {args.spef}")
+        run(f"read_spef {{{args.spef}}}")
+        for sdc in args.sdc:
+            run(f"read_sdc {{{sdc}}}")
+    elif args.parasitics:
+        if not args.rc or not Path(args.rc).is_file():
+            odb_session.fail(CHECK, f"missing RC script {args.rc}")
+        run(f"source {{{args.rc}}}")
+        for sdc in args.sdc:
+            run(f"read_sdc {{{sdc}}}")
+        run(f"estimate_parasitics -{args.parasitics}")
+    else:
+        odb_session.fail(CHECK, "timing needs --spef or --parasitics")
     run("report_worst_slack -min")
     block = openroad.get_db_block()
     if block is None:

@@ -42,19 +42,23 @@ foreach macro $macros {
 read_db $::env(LIRA_ODB)
 source $::env(LIRA_ROOT)/flow/hooks/set_rc.tcl
 
+# A SPEF goes in before the constraints, so that the port budgets take their
+# reference pins from the routed latencies. An estimate comes after them,
+# because it gives clock nets the clock wire RC only once the clocks exist.
+set ::clock_tree_built 1
 switch -- $::env(LIRA_PARASITICS) {
-    placement      { estimate_parasitics -placement }
-    global_routing { estimate_parasitics -global_routing }
+    placement - global_routing {
+        read_sdc $::env(LIRA_ROOT)/constraints/lira_oct.func.sdc
+        estimate_parasitics -$::env(LIRA_PARASITICS)
+    }
     default {
         if {![file isfile $::env(LIRA_PARASITICS)]} {
             fail "no SPEF $::env(LIRA_PARASITICS)"
         }
         read_spef $::env(LIRA_PARASITICS)
+        read_sdc $::env(LIRA_ROOT)/constraints/lira_oct.func.sdc
     }
 }
-set ::clock_tree_built 1
-read_sdc $::env(LIRA_ROOT)/constraints/lira_oct.func.sdc
-
 set block [ord::get_db_block]
 set report [open $::env(LIRA_REPORT) w]
 puts $report "Clock tree of [file tail $::env(LIRA_ODB)] at $corner, parasitics: [file tail $::env(LIRA_PARASITICS)]"

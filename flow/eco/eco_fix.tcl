@@ -31,6 +31,7 @@ foreach corner {fast slow} flavour {FF SS} {
     }
 }
 source $root/flow/hooks/set_rc.tcl
+source $root/flow/hooks/port_registers.tcl
 foreach corner {fast slow} {
     read_spef -corner $corner $::env(LIRA_ECO_SPEF)
 }
@@ -63,7 +64,52 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-global_route -start_incremental
+set wired [dict create]
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        dict set wired [$net getName] 1
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Incremental global route
+# -----------------------------------------------------------------------------
+
+# While the incremental global route is open, the router marks every net of a
+# cell that changes master, and closing it destroys their wires. Flavour swaps
+# keep every pin and wire, so they are made with it closed. It is open only
+# around the steps that add, resize or move cells, and a cell whose master
+# changes inside such a window counts as resized.
+set eco_swapped [dict create]
+set eco_resized [dict create]
+
+proc eco_swap {inst master} {
+    $inst swapMaster $master
+    dict set ::eco_swapped [$inst getName] [$master getName]
+}
+
+proc eco_note_resized {block} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::eco_open_masters $name]
+            && [dict get $::eco_open_masters $name] ne [[$inst getMaster] getName]} {
+            dict set ::eco_resized $name 1
+        }
+    }
+}
+
+proc eco_open_route {block} {
+    set ::eco_open_masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set ::eco_open_masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+}
+
+proc eco_close_route {block} {
+    eco_note_resized $block
+    global_route -end_incremental
+}
 
 # -----------------------------------------------------------------------------
 # Scan port buffers
@@ -71,6 +117,7 @@ global_route -start_incremental
 
 # Stitching after the flow's port buffering joins some scan pins straight to a
 # flop, so a buffer goes between each such pin and its logic.
+eco_open_route $block
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     if {![string match scan_* [$bterm getName]]} {
@@ -90,6 +137,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "eco: $port_buffers scan port buffers"
+eco_close_route $block
 
 # -----------------------------------------------------------------------------
 # Repair on extracted parasitics
@@ -138,7 +186,7 @@ proc eco_swap_slew_drivers {block out} {
             set master [[$inst getMaster] getName]
             set faster [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL]]
             if {$faster ne "NULL" && [$faster getName] ne $master} {
-                $inst swapMaster $faster
+                eco_swap $inst $faster
                 incr swapped
             }
         }
@@ -226,39 +274,8 @@ proc eco_split_slew_nets {block out} {
 # to a slower flavour, and of registers more than 50 ps late to a faster one,
 # 12.5 ps inside the limit. The swap keeps the tree's wires, and the figures
 # below are taken afterwards.
-proc eco_port_registers {block} {
-    set inputs {}
-    foreach port [all_inputs] {
-        if {![regexp {^(clk_core|clk_ring|rst_)} [get_full_name $port]]} {
-            lappend inputs $port
-        }
-    }
-    set pins {}
-    foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
-                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        lappend pins [get_property $path_end endpoint]
-    }
-    foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
-                          -endpoint_path_count 100000] {
-        lappend pins [get_property $path_end startpoint]
-    }
-    set registers [dict create]
-    foreach pin $pins {
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq "" || ![llength [get_pins -quiet -of_objects $cell -filter "is_clock"]]} {
-            continue
-        }
-        set inst [sta::sta_to_db_inst $cell]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            continue
-        }
-        dict set registers [$inst getName] $inst
-    }
-    return $registers
-}
-
 proc eco_balance_port_registers {block limit} {
-    set registers [eco_port_registers $block]
+    set registers [lira_port_registers {^(clk_core|clk_ring|rst_)}]
     set total 0
     for {set round 0} {$round < 3} {incr round} {
         set arrivals [dict create]
@@ -348,21 +365,25 @@ proc eco_balance_port_registers {block limit} {
         }
         dict for {name swap} $swaps {
             lassign $swap driver target
-            $driver swapMaster [[ord::get_db] findMaster $target]
+            eco_swap $driver [[ord::get_db] findMaster $target]
         }
         incr total [dict size $swaps]
     }
     puts "eco: $total clock buffers of port registers changed flavour"
 }
 
-# Cells of the paths under the target move to the SLVT flavour of their own
-# cell, round by round, until the target is met or nothing is left to swap.
-proc eco_swap_setup_paths {target} {
+# Cells of the paths under the target move to another threshold flavour of
+# their own cell, round by round, until the target is met or nothing is left
+# to swap. Setup takes the worst 500 paths a round for 20 rounds, and hold the
+# worst 2000 for 10. A cell keeps its flavour when the guard slack at its
+# output is under the limit, and when it has no output pin if keep_unloaded
+# is set. Every cell of a round is judged before the first swap.
+proc eco_swap_paths {delay target rounds group_count from to guard limit keep_unloaded} {
     set total 0
     set kept [dict create]
-    for {set round 0} {$round < 20} {incr round} {
+    for {set round 0} {$round < $rounds} {incr round} {
         set candidates [dict create]
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 500 \
+        foreach path_end [find_timing_paths -path_delay $delay -group_path_count $group_count \
                               -endpoint_path_count 1 -slack_max $target] {
             foreach pin [[$path_end path] pins] {
                 set inst [$pin instance]
@@ -383,8 +404,7 @@ proc eco_swap_setup_paths {target} {
                     }
                 }
                 set master [[$db_inst getMaster] getName]
-                if {$on_clock || [string match spare_* [$db_inst getName]]
-                    || ![regexp {_ASAP7_75t_(R|L)$} $master]} {
+                if {$on_clock || [string match spare_* [$db_inst getName]] || ![regexp $from $master]} {
                     dict set kept [$db_inst getName] 1
                     continue
                 }
@@ -392,98 +412,51 @@ proc eco_swap_setup_paths {target} {
             }
         }
 
-        # A faster flavour also takes hold slack, so a cell with less than
-        # 10 ps of hold at its output keeps its own. Every cell of a round is
-        # judged before the first swap.
         set swaps {}
         dict for {name candidate} $candidates {
             lassign $candidate db_inst inst
             set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
-            if {$output ne "" && [get_property $output slack_min] < 10.0} {
+            if {$output eq ""} {
+                set keep $keep_unloaded
+            } else {
+                set keep [expr {[get_property $output $guard] < $limit}]
+            }
+            if {$keep} {
                 dict set kept $name 1
                 continue
             }
-            set faster [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} [[$db_inst getMaster] getName] _ASAP7_75t_SL]]
-            if {$faster eq "NULL"} {
+            set flavour [[ord::get_db] findMaster [regsub $from [[$db_inst getMaster] getName] $to]]
+            if {$flavour eq "NULL"} {
                 dict set kept $name 1
                 continue
             }
-            lappend swaps [list $db_inst $faster]
+            lappend swaps [list $db_inst $flavour]
         }
         foreach swap $swaps {
-            lassign $swap db_inst faster
-            $db_inst swapMaster $faster
+            eco_swap {*}$swap
         }
         incr total [llength $swaps]
         if {![llength $swaps]} {
             break
         }
     }
-    puts "eco: $total cells on setup paths moved to SLVT, [dict size $kept] kept by clock, spare, flavour or hold"
+    return [list $total [dict size $kept]]
+}
+
+# A faster flavour also takes hold slack, so a cell with less than 10 ps of
+# hold at its output keeps its own.
+proc eco_swap_setup_paths {target} {
+    lassign [eco_swap_paths max $target 20 500 {_ASAP7_75t_(R|L)$} _ASAP7_75t_SL slack_min 10.0 0] total kept
+    puts "eco: $total cells on setup paths moved to SLVT, $kept kept by clock, spare, flavour or hold"
 }
 
 # Cells of the paths under the hold target move to the RVT flavour of their
 # own cell, the launching flop included, where their output keeps at least
 # 20 ps of setup beyond the target. This moves no wire either.
 proc eco_swap_hold_paths {target setup_target} {
-    set total 0
-    set kept [dict create]
-    for {set round 0} {$round < 10} {incr round} {
-        set candidates [dict create]
-        foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
-                              -endpoint_path_count 1 -slack_max $target] {
-            foreach pin [[$path_end path] pins] {
-                set inst [$pin instance]
-                if {$inst eq "NULL" || $inst eq ""} {
-                    continue
-                }
-                set db_inst [sta::sta_to_db_inst $inst]
-                if {$db_inst eq "NULL" || [dict exists $candidates [$db_inst getName]]
-                    || [dict exists $kept [$db_inst getName]]} {
-                    continue
-                }
-                set on_clock 0
-                foreach iterm [$db_inst getITerms] {
-                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
-                        && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                        set on_clock 1
-                    }
-                }
-                set master [[$db_inst getMaster] getName]
-                if {$on_clock || [string match spare_* [$db_inst getName]]
-                    || ![regexp {_ASAP7_75t_(L|SL)$} $master]} {
-                    dict set kept [$db_inst getName] 1
-                    continue
-                }
-                dict set candidates [$db_inst getName] [list $db_inst $inst]
-            }
-        }
-
-        set swaps {}
-        dict for {name candidate} $candidates {
-            lassign $candidate db_inst inst
-            set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
-            if {$output eq "" || [get_property $output slack_max] < $setup_target + 20.0} {
-                dict set kept $name 1
-                continue
-            }
-            set slower [[ord::get_db] findMaster [regsub {_ASAP7_75t_(L|SL)$} [[$db_inst getMaster] getName] _ASAP7_75t_R]]
-            if {$slower eq "NULL"} {
-                dict set kept $name 1
-                continue
-            }
-            lappend swaps [list $db_inst $slower]
-        }
-        foreach swap $swaps {
-            lassign $swap db_inst slower
-            $db_inst swapMaster $slower
-        }
-        incr total [llength $swaps]
-        if {![llength $swaps]} {
-            break
-        }
-    }
-    puts "eco: $total cells on hold paths moved to RVT, [dict size $kept] kept"
+    lassign [eco_swap_paths min $target 10 2000 {_ASAP7_75t_(L|SL)$} _ASAP7_75t_R \
+                 slack_max [expr {$setup_target + 20.0}] 1] total kept
+    puts "eco: $total cells on hold paths moved to RVT, $kept kept"
 }
 
 eco_balance_port_registers $block 50.0
@@ -501,6 +474,7 @@ set func [eco_figures func]
 
 # Repairs that add cells run only in the first session. The second one,
 # which runs when their route fails, keeps to swaps.
+eco_open_route $block
 if {$hold_repair && [dict get $func slew] > 0} {
     eco_split_slew_nets $block $out
     set func [eco_figures func]
@@ -517,8 +491,18 @@ if {$hold_repair && [dict get $func setup] < 0} {
 # wires stay as they are, which is the fallback when that route fails.
 set func [eco_figures func]
 if {[dict get $func hold] < $hold_target} {
+    eco_close_route $block
     eco_swap_hold_paths $hold_target $setup_target
+
+    # The hold swaps are judged cell by cell, so several on one path can take
+    # it under the setup target (run 40: +21.0 to +12.9 ps). Setup paths are
+    # then swapped again, every cell with under 10 ps of hold kept.
     set func [eco_figures func]
+    if {[dict get $func setup] < $setup_target} {
+        eco_swap_setup_paths $setup_target
+        set func [eco_figures func]
+    }
+    eco_open_route $block
 }
 if {$hold_repair && [dict get $func hold] < $hold_target} {
     repair_timing -hold -hold_margin $hold_target -setup_margin 0
@@ -561,6 +545,9 @@ proc eco_add_nets {changed_name inst} {
     }
 }
 
+# A cell that kept its place and footprint is changed only when its master
+# moved under the open route, because the router then drops its nets' wires.
+eco_note_resized $block
 set changed {}
 set moved_boxes [dict create]
 foreach inst [$block getInsts] {
@@ -569,6 +556,10 @@ foreach inst [$block getInsts] {
         lassign [dict get $before $name] master location
         if {$location eq [$inst getLocation] &&
             [regsub $flavourless $master ""] eq [regsub $flavourless [[$inst getMaster] getName] ""]} {
+            if {[dict exists $eco_resized $name]} {
+                puts "eco: changed flavour under the open route [$inst getName] ([[$inst getMaster] getName])"
+                eco_add_nets changed $inst
+            }
             continue
         }
     }
@@ -583,6 +574,7 @@ foreach inst [$block getInsts] {
 # again too. Within 0.216 um (four sites) counts as abutting.
 set reach 216
 set neighbours 0
+set around {}
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {![dict exists $moved_boxes [$box yMin]]} {
@@ -591,14 +583,14 @@ foreach inst [$block getInsts] {
     foreach span [dict get $moved_boxes [$box yMin]] {
         lassign $span x1 x2
         if {[$box xMin] <= $x2 + $reach && [$box xMax] >= $x1 - $reach} {
-            eco_add_nets changed $inst
+            eco_add_nets around $inst
             incr neighbours
             break
         }
     }
 }
 puts "eco: [dict size $moved_boxes] rows with new or moved cells, $neighbours cells beside them"
-
+set rerouted [dict merge $around $changed]
 
 # Router log
 proc eco_log_size {} {
@@ -630,20 +622,33 @@ proc eco_failed_nets {block offset} {
 }
 
 # An ECO that changed nothing keeps the routed wires as they are.
-if {[dict size $changed] == 0} {
-    # The incremental global route is left open: closing it destroys the
-    # wires of every net on a cell that changed flavour.
+if {[dict size $rerouted] == 0} {
     puts "eco: no cell added, moved or resized; the routed wires are kept"
 } else {
-    dict for {name net} $changed {
+    dict for {name net} $rerouted {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: [dict size $changed] nets rerouted"
+    puts "eco: [dict size $rerouted] nets rerouted"
 
     global_route -end_incremental
+
+    # Any other net without its wire now is routed afresh by the detailed
+    # router. A count above zero means that a step dirtied nets beyond the
+    # lists.
+    set released {}
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL" && [dict exists $wired [$net getName]]
+            && ![dict exists $rerouted [$net getName]]} {
+            lappend released [$net getName]
+        }
+    }
+    puts "eco: [llength $released] other nets lost their wires in the global route"
+    if {[llength $released]} {
+        puts "eco: among them [lrange $released 0 9]"
+    }
 
     # The router can find a pin of an untouched net without an access point once
     # its neighbours have moved (DRT-1231). Every net named in an attempt loses
@@ -666,6 +671,7 @@ if {[dict size $changed] == 0} {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
+            dict set changed $name $net
         }
         puts "eco: attempt $attempts, [dict size $nets] nets without pin access rerouted: [dict keys $nets]"
         set offset [eco_log_size]
@@ -679,6 +685,18 @@ if {[dict size $changed] == 0} {
     }
     puts "eco: detailed route done after [expr {$attempts + 1}] attempts"
 }
+
+# Nets and cells for the wire count, one name a line
+proc eco_write_names {path names} {
+    set file [open $path w]
+    foreach name $names {
+        puts $file $name
+    }
+    close $file
+}
+eco_write_names $out/eco_changed_nets.txt   [dict keys $changed]
+eco_write_names $out/eco_neighbour_nets.txt [dict keys [dict remove $around {*}[dict keys $changed]]]
+eco_write_names $out/eco_swapped_cells.txt  [dict keys $eco_swapped]
 
 # The routed database is kept before fill, so that a later step can start
 # from it.

@@ -12,10 +12,10 @@ set block [ord::get_db_block]
 # The tree builder balances the ungated registers against the gated ones with
 # a string of BUFx24 delay buffers between the clk_core port and the root of
 # the register tree. Its estimate of the gated latency is high: after CTS the
-# ungated registers arrived 29 ps after the gated ones at FF, which cost
-# about 260 hold buffers from gated to ungated registers and made every SRAM
-# late. Delay buffers are taken out of the string, last first, while the
-# ungated mean arrival stays more than 5 ps after the gated mean.
+# ungated registers arrived 29 ps after the gated ones at FF, and the SRAM
+# feeds below had no early net near most macros. Delay buffers are taken out
+# of the string, last first, while the ungated mean arrival stays more than
+# 5 ps after the gated mean.
 proc lira_register_means {block} {
     set root [[$block findBTerm clk_core] getNet]
     set ungated [dict create]
@@ -381,31 +381,12 @@ puts "post_cts: $macro_moves moves of $buffer_count macro clock buffers, lead $m
 # M2 and M3, such a branch gave 66 ps of clock slew at TT (run 11), over the
 # 60 ps that sign-off allows. Registers more than 20 um from their leaf
 # buffer get a buffer of their own at their centroid. Registers on port
-# paths, as func times them with the test controls held, are left out: the buffer put them 80 ps after the mean arrival that
-# the port budgets count from (run 12), and sign-off allows 62.5 ps.
-set port_registers [dict create]
-set data_inputs {}
-foreach port [all_inputs] {
-    if {![regexp {^(clk_core|clk_ring|rst_|scan_en|test_mode)} [get_full_name $port]]} {
-        lappend data_inputs $port
-    }
-}
-set port_pins {}
-foreach path_end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 \
-                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend port_pins [get_property $path_end endpoint]
-}
-foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
-                      -endpoint_path_count 100000] {
-    lappend port_pins [get_property $path_end startpoint]
-}
-foreach pin $port_pins {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell ne ""} {
-        dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
-    }
-}
-puts "post_cts: [dict size $port_registers] cells on port paths keep their leaf"
+# paths, as func times them with the test controls held, are left out: the
+# buffer put them 80 ps after the mean arrival that the port budgets count
+# from (run 12), and sign-off allows 62.5 ps.
+source $::env(LIRA_ROOT)/flow/hooks/port_registers.tcl
+set port_registers [lira_port_registers {^(clk_core|clk_ring|rst_|scan_en|test_mode)}]
+puts "post_cts: [dict size $port_registers] registers on port paths keep their leaf"
 
 set far_limit [expr {20 * $units}]
 set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]

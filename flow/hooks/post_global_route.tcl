@@ -32,6 +32,10 @@ global_route -end_incremental {*}$res_aware \
 # Repair timing
 # -----------------------------------------------------------------------------
 
+# The stage bars the fractional-drive cells again, so the hold buffers are
+# released as in the clock-tree stage. Barred, the repair of run 40 used
+# 1,202 BUFx2, most of them one of two or three on a path.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental

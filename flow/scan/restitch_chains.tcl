@@ -45,7 +45,7 @@ if {[llength $chain_ids] != 8} {
 set links_before 0
 set links_after 0
 array set scan_length {placed 0 timed 0}
-set scan_window [expr {[info exists ::env(LIRA_SCAN_WINDOW)] ? $::env(LIRA_SCAN_WINDOW) : 4}]
+set scan_window [expr {[info exists ::env(LIRA_SCAN_WINDOW)] ? $::env(LIRA_SCAN_WINDOW) : 8}]
 foreach chain $chain_ids {
     if {[llength $members($chain)] != $lengths($chain)} {
         error "restitch_chains: chain $chain lists [llength $members($chain)] flops, not $lengths($chain)"
