@@ -636,7 +636,7 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
      - Each SRAM clock buffer is fed from the nearest ungated-tree net whose
        arrival leads the mean launch arrival by 30 to 50 ps at FF, with the
        delay of the new wire measured and the feed moved again when late.
-     - runs 32, 34 and 36 to 41
+     - runs 32, 34, 36 to 40, 42 and 44
    * - R2
      - An earlier SRAM clock takes setup from the paths into the SRAM
        inputs.
@@ -655,7 +655,7 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
        hold chains between ungated and gated registers fell from 35.3 to
        5.0 ps, but their count did not (263 and 274), since the spread of
        both trees is unchanged.
-     - runs 36, 40 and 41
+     - runs 36, 40, 42 and 44
    * - R4
      - The tree builder's options for the gate tree (macro clustering of 8
        within 40 um, ``-balance_levels``) and ``-delay_buffer_derate`` were
@@ -682,14 +682,14 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
        length at CTS and stops global routing, before repair, on a net
        routed over 2.0 times and 60 um over its estimate. A copy with one
        leaf buffer moved 100 um fails it.
-     - ``make check-clock-routes-bad``, runs 40 and 41
+     - ``make check-clock-routes-bad``, runs 40, 42 and 44
    * - R7
      - The stage hashes held the absolute path of the platform copy and of
        the build folder, so a checkout at another path reran every stage.
      - low
      - Paths inside the project enter the hash relative to its root, in the
        inputs and in the command.
-     - a second checkout on run 41's build
+     - a second checkout on run 44's build
    * - R8
      - Release 1.2's change took every NOR-type, AND2 and OR2 cell of the
        four spare groups beside the core port and the counters.
@@ -715,3 +715,38 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
        against 1,537 (run 37). Feeds from the register tree alone (run 39) left
        978 on SRAM inputs.
      - runs 38, 39
+   * - R11
+     - The stage after global routing bars the fractional-drive cells
+       again, so its hold repair used BUFx2, often two or three on a path:
+       709 endpoints took 1,202 buffers (run 40).
+     - medium
+     - The hold buffers are released there as in the clock-tree stage. On
+       run 40's CTS database the stage then added 756 HB4 and ended at
+       -5.4 ps against -7.8 ps (run 41).
+     - run 41, runs 42 and 44
+   * - R12
+     - The ECO's hold swaps judge each cell by the setup slack at its own
+       output, so several swaps on one path took setup at SS from +21.0 to
+       +12.9 ps, under the 20 ps target (run 40).
+     - high
+     - Setup paths are swapped again after the hold swaps, every cell with
+       under 10 ps of hold kept.
+     - runs 43 and 44
+   * - R13
+     - The clock-tree and hold-buffer reports estimated parasitics before
+       the clocks were defined, so clock nets took the signal wire RC and
+       the gated trees read 16 ps early at global route.
+     - medium
+     - The reports read the constraints before an estimate, and a SPEF
+       before the constraints, as the ECO does.
+     - ``scripts/report_clock_tree.tcl``, ``make report-hold-buffers``
+   * - R14
+     - The ECO swapped flavours with the incremental global route open, and
+       closing it dropped the wires of every swapped cell's nets, which the
+       router then rebuilt across the die.
+     - medium
+     - Swaps are made with the route closed. On release 1.2's base the nets
+       changed outside the ECO's lists fell from 1,032 to 505. Of these, 487
+       also change when the database is routed with no edit, from the
+       router's repair of clock-net spacing on M1 and M2, which stays open.
+     - ``make report-eco-wires``, runs 43 and 44

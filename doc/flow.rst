@@ -202,7 +202,13 @@ more than 60 um over was 1.58, and the largest excess of a net above 2.0
 times was 41.4 um. The check writes the worst 20 ratios to
 ``clock_routes.rpt`` in the reports folder. ``make check-clock-routes-bad``
 moves one leaf buffer of a copy of ``4_cts.odb`` by 100 um, routes it and must
-see the check fail on that net. Global routing of run 09 used 30.8% of the
+see the check fail on that net.
+
+The stage sets the platform's ``DONT_USE_CELLS`` again, which bars the HB
+hold buffers, so the hook releases them before its timing repair as the
+clock-tree stage does. Barred, the repair of run 40 used 1,202 BUFx2 for 709
+endpoints, and on the same CTS database with the HB cells released it used
+756 HB4xp67 and left hold at -5.4 ps against -7.8 ps (run 41). Global routing of run 09 used 30.8% of the
 resources on M2 to M6 with no overflow.
 
 3.6 Final report
@@ -251,9 +257,34 @@ the order below.
    parasitics in this session (EST-0027) and did nothing on runs 13 and 14.
 4. The cells of every path with less than 8 ps of hold, the launching flop
    included, move to the RVT flavour of their own cell where their output
-   keeps at least 40 ps of setup. This moves no wire either.
+   keeps at least 40 ps of setup. This moves no wire either. Each cell is
+   judged alone, so several swaps on one path can take it under the setup
+   target (run 40, +21.0 to +12.9 ps), and the setup swaps of step 2 then
+   run again.
 5. Hold still below 8 ps goes to ``repair_timing -hold`` with a margin of
    8 ps and no setup given up.
+
+Every flavour swap is made with the incremental global route closed. Made
+with it open, closing it dropped the wires of every net on a swapped cell,
+which the router then rebuilt: on a copy of run 23's base 415 nets of
+swapped cells changed for one added buffer. The route is opened only around
+the port buffers, the net split, ``repair_design``, ``repair_timing`` and
+the hold repair up to the reroute. The session writes the changed nets
+(``eco_changed_nets.txt``, the DRT-1231 retries included), the nets of the
+cells beside new or moved cells (``eco_neighbour_nets.txt``) and the swapped
+cells (``eco_swapped_cells.txt``). ``make report-eco-wires``
+(``scripts/eco_wire_changes.tcl``) then compares every net's wire before and
+after the ECO and classes each changed one as changed, neighbour, swapped,
+clock or other. On that copy, 1,032 nets outside the lists changed with the
+swaps made under the open route and 505 without. 487 of the 505 also change
+when the routed database goes through the detailed router with no edit at
+all: the router finds 631 spacing violations on M1 and M2, each beside a
+clock net, and from its fourth pass reroutes those clock nets and their
+neighbours. make signoff records the count's verdict, and ``make
+report-eco-wires-bad`` moves one net outside the lists by one track and must
+see the count fail. The setup and hold swaps share one path walk, and the
+ECO and ``flow/hooks/post_cts.tcl`` share one search for port registers
+(``flow/hooks/port_registers.tcl``).
 
 New and resized cells are legalized with every other cell locked, the changed
 nets and the nets of the cells beside them lose their wires, and an

@@ -2,10 +2,10 @@
 Lira-OCT Release Notes
 ======================
 
-1. Release 1.2
+2. Release 1.2
 ==============
 
-1.1 State
+2.1 State
 ---------
 
 Release 1.2 lets a write clear an error counter (Lira-OCT Interface
@@ -15,7 +15,7 @@ release 1.1 stays in place. It is the block of commit ``db076e5`` and
 is signed off: run 23, ``make signoff`` in a fresh clone of that commit
 with an empty build folder, gave ``SIGNOFF PASS lira_oct: 31 passed; not
 applicable: antenna, levels, faults``, with sign-off's frozen check
-applicable and passed (section 1.5).
+applicable and passed (section 2.5).
 
 The RTL, flow scripts and constraints of release 1.1 are kept, so the build
 first rebuilds release 1.1's layout and proves it equal to the digest
@@ -28,7 +28,7 @@ RTL, model and testbench changes are patches in ``eco/`` that the build
 applies to a copy of the sources, and sign-off compares the layout with that
 RTL and its synthesis.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes since release 1.1 are listed in the following table with the run
@@ -60,7 +60,7 @@ placed database's abstract with its failing placements (``make
 ci-integration``). Release 1.2 changes no flow script, so a flow run in CI
 would only repeat release 1.1's.
 
-1.3 Targets
+2.3 Targets
 -----------
 
 The targets of release 1.2 are listed against release 1.1 in the following
@@ -93,10 +93,10 @@ power (sign-off workload, TT)               none                  137.0 mW      
 CI                                          at most 15 min        1,187 s (idle)    175 s (idle)
 ==========================================  ====================  ================  ========================
 
-1.4 Open items
+2.4 Open items
 --------------
 
-The items of section 2.4 stay open, except the CI time, and the items in the
+The items of section 3.4 stay open, except the CI time, and the items in the
 following table are added.
 
 ======================================  ==================================================
@@ -110,10 +110,10 @@ spare groups near the counters          g6_3, g6_4, g7_3 and g7_4 gave up their 
                                         AOI/OAI cells; a later fix near the core port
                                         takes cells from groups 30 um away or more
 ring reset in the clear's decode cycle  reached only with one ring cycle cut to a core
-                                        period (section 1.6); at the specified period
+                                        period (section 2.6); at the specified period
                                         only equivalence covers the ``~ring_reset_sync``
                                         term of the clear
-mutant survivors                        after the bench of section 1.6: default draw 1,
+mutant survivors                        after the bench of section 2.6: default draw 1,
                                         ``--seed 7`` 5 and ``--seed 23`` 3, each with a
                                         verdict in the Verification Plan, section 4.3;
                                         three verdicts rest on written proofs and two on
@@ -125,7 +125,7 @@ repeated code                           the ECO's path walking and port-register
                                         count, which can be shared only by changing it
 ======================================  ==================================================
 
-1.5 Rebuild
+2.5 Rebuild
 -----------
 
 Run 23 was ``make signoff`` in a fresh clone of ``db076e5`` with an empty
@@ -148,7 +148,7 @@ HOME and ``NUM_CORES=4``) passed in 174 s at ``db076e5`` with run 23 beside
 it, and in 175 s at ``0bd56f2``, the commit that records run 23, on an
 otherwise idle machine.
 
-1.6 Bench after the release
+2.6 Bench after the release
 ---------------------------
 
 The bench of release 1.2 was extended after run 23, at commits ``480d6f0``
@@ -186,10 +186,10 @@ of the base, the floorplan check, ``signoff run --early`` and the two-copy
 integration check (``make ci``), which release 1.2 had left to ``make
 signoff``.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 State
+3.1 State
 ---------
 
 Release 1.1 adds spare cells for metal-only changes, recovers most of
@@ -197,7 +197,7 @@ release 1.0's hold buffers at their causes, keeps release 1.0's die, macro
 positions, pins, feed points and abstract, and puts the committed views under
 sign-off. It is the block of commit ``f882de3`` and is signed off: run 18,
 ``make signoff`` in a fresh clone of that commit with an empty build folder,
-gave ``SIGNOFF PASS lira_oct: 30 passed`` (section 2.5).
+gave ``SIGNOFF PASS lira_oct: 30 passed`` (section 3.5).
 
 Runs 13 and 14 had failed one check, electrical: one net of the window in
 pipe 0, 72 loads driven by a BUFx10 over 140 um of wire, most of it on M2 and
@@ -209,7 +209,7 @@ global routing (run 16), and was taken out again. The ECO now splits such a
 net instead, the farther half of its loads on a new buffer, and routes it
 incrementally (run 17).
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes since release 1.0 are listed in the following table with the run
@@ -244,7 +244,7 @@ ECO's driver swap split, the farther half of    and 14: 338 ps); hold at FF +8.0
 its loads on a new BUFx10                       at SS +24.1 to +23.1 ps
 ==============================================  =====================================================  =====
 
-2.3 Targets
+3.3 Targets
 -----------
 
 The targets of release 1.1 are listed against release 1.0 in the following
@@ -269,7 +269,7 @@ die, macro positions, pins, feed points     as release 1.0  --                un
 abstract pins and M7 obstructions           as release 1.0  --                equal
 ==========================================  ==============  ================  ========================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items in the following table are open.
@@ -305,7 +305,7 @@ repeated code                           the ECO's setup and hold swap procedures
                                         the CTS hook
 ======================================  ==================================================
 
-2.5 Rebuild
+3.5 Rebuild
 -----------
 
 Run 18 was ``make signoff`` in a fresh clone of ``f882de3`` with an empty
@@ -324,10 +324,10 @@ views`` in run 14's build, whose stages before the ECO were up to date by
 content. Run 18's ECO log equals run 17's line for line apart from paths and
 run times, and its figures equal run 17's.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of Lira-OCT is the block of commit ``3794386``, whose flow and
@@ -350,7 +350,7 @@ grid with every bus on its reserved track and no router violation, and the
 copy half a pitch off (408 feeds) and the mirrored copy (408 feeds, 292
 tracks, 18 buses, router violations) failed as they must.
 
-3.2 Changes since the first full pass
+4.2 Changes since the first full pass
 -------------------------------------
 
 The first full pass was run 03 (commit ``6976001``). The changes since then
@@ -376,7 +376,7 @@ views, abstract with open reserved tracks,  ``make views``, ``make integration-c
 two-copy integration check
 ==========================================  ============================================  =======
 
-3.3 Open items
+4.3 Open items
 --------------
 
 No sign-off check is open. The items in the following table are open as
@@ -404,7 +404,7 @@ duplicated logic                        window first-zero search and fence borro
                                         at freeze
 ======================================  ==================================================
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The sign-off figures of run 07 are in ``runs/signoff.csv`` and the README's
