@@ -750,3 +750,12 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
        also change when the database is routed with no edit, from the
        router's repair of clock-net spacing on M1 and M2, which stays open.
      - ``make report-eco-wires``, runs 43 and 44
+   * - R15
+     - The flow's repairs and the ECO's setup swaps left 11,065 SLVT cells on
+       the new base, over release 1.2's 10,089, with their leakage.
+     - medium
+     - The ECO moves every SLVT cell with more than 60 ps of setup at its
+       output back to LVT and restores those on paths under the setup
+       target and on nets over the slew limit: 1,289 SLVT cells remain, and
+       setup at SS stays above 20 ps.
+     - run 42, run 44 sign-off

@@ -263,6 +263,12 @@ the order below.
    run again.
 5. Hold still below 8 ps goes to ``repair_timing -hold`` with a margin of
    8 ps and no setup given up.
+6. Every SLVT cell off the clock tree whose output keeps more than 60 ps of
+   setup moves back to LVT, and the cells of the paths that then fall under
+   the setup target go back to SLVT, three rounds at most. Drivers of nets
+   that this takes over the slew limit go back to SLVT as well. The flow's
+   repairs and steps 2 and 3 had left 11,065 SLVT cells on run 42's base,
+   against release 1.2's 10,089, and the step left 1,289 (run 42).
 
 Every flavour swap is made with the incremental global route closed. Made
 with it open, closing it dropped the wires of every net on a swapped cell,

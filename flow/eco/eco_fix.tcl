@@ -508,7 +508,96 @@ if {$hold_repair && [dict get $func hold] < $hold_target} {
     repair_timing -hold -hold_margin $hold_target -setup_margin 0
 }
 
-eco_figures func
+set func [eco_figures func]
+
+# SLVT recovery
+#
+# The repairs of the flow and of this session leave SLVT cells on paths that
+# no longer need them: run 42 ended with 11,065 SLVT cells against 10,089 in
+# release 1.2, whose count the new base must not pass. Every SLVT cell off the
+# clock tree whose output has more than recover_margin of setup moves back to
+# LVT, which also takes leakage. The cells of paths that then fall under the
+# setup target go back to SLVT, three rounds at most; each swap keeps the
+# footprint and every pin.
+proc eco_recover_slvt {block margin setup_target} {
+    set recovered [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $master] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set on_clock 0
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+                if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+                    set on_clock 1
+                }
+            }
+        }
+        if {$on_clock || $output eq ""} {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$output getMTerm] getName]"]
+        if {$pin eq "" || [get_property $pin slack_max] <= $margin} {
+            continue
+        }
+        set lower [[ord::get_db] findMaster [regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L]]
+        if {$lower ne "NULL"} {
+            dict set recovered [$inst getName] [list $inst [$inst getMaster] $lower]
+        }
+    }
+    dict for {name entry} $recovered {
+        lassign $entry inst faster lower
+        eco_swap $inst $lower
+    }
+
+    set restored 0
+    for {set round 0} {$round < 3} {incr round} {
+        set back {}
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                              -slack_max $setup_target] {
+            foreach pin [[$path_end path] pins] {
+                set inst [$pin instance]
+                if {$inst eq "NULL" || $inst eq ""} {
+                    continue
+                }
+                set db_inst [sta::sta_to_db_inst $inst]
+                if {$db_inst eq "NULL" || $db_inst eq ""} {
+                    continue
+                }
+                set name [$db_inst getName]
+                if {[dict exists $recovered $name] && $name ni $back} {
+                    lappend back $name
+                }
+            }
+        }
+        if {![llength $back]} {
+            break
+        }
+        foreach name $back {
+            lassign [dict get $recovered $name] inst faster lower
+            eco_swap $inst $faster
+            dict unset recovered $name
+        }
+        incr restored [llength $back]
+    }
+    puts "eco: [dict size $recovered] SLVT cells with over $margin ps of setup moved to LVT, $restored moved back"
+}
+
+# A weaker driver can take its net over the slew limit (four nets on run
+# 42's base), and such drivers go back to SLVT.
+if {[dict get $func setup] >= $setup_target} {
+    eco_close_route $block
+    eco_recover_slvt $block 60.0 $setup_target
+    set func [eco_figures func]
+    if {[dict get $func slew] > 0} {
+        eco_swap_slew_drivers $block $out
+        set func [eco_figures func]
+    }
+    eco_open_route $block
+}
 
 # Only new and resized cells may move, so the wires of the others stay
 # valid. A swap of threshold flavour keeps the footprint and every pin.
