@@ -67,7 +67,9 @@ FINAL_INPUTS     := flow/hooks/post_final_report.tcl
 # $(call stage,NAME,PREVIOUS,INPUTS,COMMAND): runs COMMAND unless the hash of
 # the previous stage's stamp, the command and the inputs' content matches the
 # stamp of NAME. A stage that reruns changes its stamp, so every later stage
-# reruns too. Paths inside the project enter the hash relative to its root,
+# reruns too. A command that is a list of steps joined by && fails the stage
+# when any step fails, which the shell's -e alone does not do for a list.
+# Paths inside the project enter the hash relative to its root,
 # both in the command and in the list of inputs, so that a checkout in
 # another folder that shares the build folder finds the same stamps.
 STAGE_PATHS = $(patsubst $(ROOT)/%,%,$(1))
@@ -81,7 +83,7 @@ define stage
 	else \
 	    rm -f $(STAMPS)/$(1).sha256; \
 	    start=$$(date +%s); \
-	    $(4); \
+	    { $(4); } || { echo "$(1): FAILED" >&2; exit 1; }; \
 	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	    echo $$hash > $(STAMPS)/$(1).sha256; \
 	fi
