@@ -26,9 +26,11 @@ foreach variable {LIRA_CHANGED LIRA_NEIGHBOURS LIRA_SWAPPED} {
 # -----------------------------------------------------------------------------
 
 # The first signal net off the lists, with none of its cells swapped and a
-# wire of plain paths and vias, which the encoder below rebuilds.
+# wire of plain paths and vias, which the encoder below rebuilds. A wire with
+# a patch rectangle is passed over, since the decoder's getRect takes output
+# arguments that Tcl cannot give (the routed database of run 45 has them).
 set plain [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_POINT $odb::dbWireDecoder_VIA \
-               $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_RECT]
+               $odb::dbWireDecoder_TECH_VIA]
 set decoder [odb::new_dbWireDecoder]
 set chosen ""
 foreach net [$block getNets] {
@@ -56,8 +58,7 @@ foreach net [$block getNets] {
             $odb::dbWireDecoder_PATH     { lappend steps [list path [$decoder getLayer] [$decoder getWireType]] } \
             $odb::dbWireDecoder_POINT    { lappend steps [list point {*}[$decoder getPoint]] } \
             $odb::dbWireDecoder_VIA      { lappend steps [list via [$decoder getVia]] } \
-            $odb::dbWireDecoder_TECH_VIA { lappend steps [list tech_via [$decoder getTechVia]] } \
-            $odb::dbWireDecoder_RECT     { lappend steps [list rect {*}[$decoder getRect]] }
+            $odb::dbWireDecoder_TECH_VIA { lappend steps [list tech_via [$decoder getTechVia]] }
     }
     if {[llength $steps] >= 6} {
         set chosen $net
@@ -82,7 +83,6 @@ foreach step $steps {
         point    { $encoder addPoint [lindex $step 1] [expr {[lindex $step 2] + $pitch}] }
         via      { $encoder addVia [lindex $step 1] }
         tech_via { $encoder addTechVia [lindex $step 1] }
-        rect     { $encoder addRect {*}[lrange $step 1 4] }
     }
 }
 $encoder end
