@@ -95,15 +95,14 @@ The findings on the architecture are listed in the following table.
        core-register crossing.
      - bench run test=errors
    * - R10
-     - A single loop stage needs flop 100 ps, rotate fan-out 105 ps, 8 mux
-       levels 440 ps, 256-bit first-zero search 450 ps and add 235 ps, about
-       1,330 ps against about 1,010 ps of logic at SS, before 80 ps of wire.
-     - high
-     - The address is driven in stage A, overlapping the previous
-       acknowledgment, and the loop is split into D (merge), X (rotate, search
-       start) and Y (search end, add, clear). The empty completion buffer is
-       bypassed to keep the latency.
-     - flow run, placed timing at SS, and sign-off setup at SS
+     - A larger SRAM lead and SRAM feeds from the register tree alone were
+       tried for fewer hold buffers.
+     - low
+     - Not kept. A 40 ps lead (run 38, with runs of eight) cut the SRAM class
+       to 229 but raised the functional chains between clock gates from 442
+       to 601, a cause not traced, for 1,524 in all against 1,537 (run 37).
+       Feeds from the register tree alone (run 39) left 978 on SRAM inputs.
+     - runs 38, 39
    * - R11
      - Feeds on a 25 um grid drift against the 0.192 um reserved M7 pattern
        (25 / 0.192 = 130.2), so at most half land on their rail. Each usable
@@ -636,7 +635,7 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
      - Each SRAM clock buffer is fed from the nearest ungated-tree net whose
        arrival leads the mean launch arrival by 30 to 50 ps at FF, with the
        delay of the new wire measured and the feed moved again when late.
-     - runs 32, 34, 36 to 40, 42 and 44
+     - runs 32, 34, 36 to 40, 42 and 45
    * - R2
      - An earlier SRAM clock takes setup from the paths into the SRAM
        inputs.
@@ -646,7 +645,7 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
      - ``scripts/report_clock_tree.tcl``, sign-off slack
    * - R3
      - The string of delay buffers in front of the register tree made the
-       ungated registers arrive 29 ps after the gated ones at FF, so the
+       ungated registers arrive 24 ps after the gated ones at FF (run 42), so the
        SRAM feeds had no early net near most macros.
      - medium
      - Delay buffers are taken out of the string while the ungated mean
@@ -655,7 +654,7 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
        hold chains between ungated and gated registers fell from 35.3 to
        5.0 ps, but their count did not (263 and 274), since the spread of
        both trees is unchanged.
-     - runs 36, 40, 42 and 44
+     - runs 36, 40, 42 and 45
    * - R4
      - The tree builder's options for the gate tree (macro clustering of 8
        within 40 um, ``-balance_levels``) and ``-delay_buffer_derate`` were
@@ -669,11 +668,12 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
      - A scan link into a leaf group whose clock arrives later needs a hold
        buffer in shift, and the groups followed the chain's U order alone.
      - low
-     - Within each run of four groups the groups go in falling order of
+     - Within each run of eight groups the groups go in falling order of
        arrival. The hold buffers on scan links at CTS fell from 497 to 445
-       for 2.6% more scan distance (runs 36 and 37). The links between runs still
+       with runs of four and to 319 with runs of eight (runs 36, 37 and 39),
+       for 4.8% more scan distance in run 42. The links between runs still
        cross in either direction.
-     - run 37
+     - runs 37, 39 and 42
    * - R6
      - A clock net routed far longer than CTS estimated (run 16, 182 um for
        a 64 um pin box) was found only after hold repair had failed.
@@ -682,14 +682,14 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
        length at CTS and stops global routing, before repair, on a net
        routed over 2.0 times and 60 um over its estimate. A copy with one
        leaf buffer moved 100 um fails it.
-     - ``make check-clock-routes-bad``, runs 40, 42 and 44
+     - ``make check-clock-routes-bad``, runs 40, 42 and 45
    * - R7
      - The stage hashes held the absolute path of the platform copy and of
        the build folder, so a checkout at another path reran every stage.
      - low
      - Paths inside the project enter the hash relative to its root, in the
        inputs and in the command.
-     - a second checkout on run 44's build
+     - run 46, a second checkout on run 42's build folder
    * - R8
      - Release 1.2's change took every NOR-type, AND2 and OR2 cell of the
        four spare groups beside the core port and the counters.
@@ -704,7 +704,7 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
      - The stage takes any patch on the base of ``make eco``, sign-off's
        frozen check takes that base as its start, and a patch that resizes a
        base cell must be refused.
-     - ``make metal-eco-bad``, the one-gate change on a copy
+     - ``make metal-eco-bad``; run 47's one-gate change did not route (R17)
    * - R10
      - A larger SRAM lead, longer runs of chain groups and SRAM feeds from
        the register tree alone were tried for fewer hold buffers.
@@ -723,7 +723,7 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
      - The hold buffers are released there as in the clock-tree stage. On
        run 40's CTS database the stage then added 756 HB4 and ended at
        -5.4 ps against -7.8 ps (run 41).
-     - run 41, runs 42 and 44
+     - runs 41, 42 and 45
    * - R12
      - The ECO's hold swaps judge each cell by the setup slack at its own
        output, so several swaps on one path took setup at SS from +21.0 to
@@ -731,7 +731,7 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
      - high
      - Setup paths are swapped again after the hold swaps, every cell with
        under 10 ps of hold kept.
-     - runs 43 and 44
+     - runs 43 and 45
    * - R13
      - The clock-tree and hold-buffer reports estimated parasitics before
        the clocks were defined, so clock nets took the signal wire RC and
@@ -749,7 +749,7 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
        changed outside the ECO's lists fell from 1,032 to 505. Of these, 487
        also change when the database is routed with no edit, from the
        router's repair of clock-net spacing on M1 and M2, which stays open.
-     - ``make report-eco-wires``, runs 43 and 44
+     - ``make report-eco-wires``, runs 43 and 45
    * - R15
      - The flow's repairs and the ECO's setup swaps left 11,065 SLVT cells on
        the new base, over release 1.2's 10,089, with their leakage.
@@ -758,4 +758,23 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
        output back to LVT and restores those on paths under the setup
        target and on nets over the slew limit: 1,289 SLVT cells remain, and
        setup at SS stays above 20 ps.
-     - run 42, run 44 sign-off
+     - runs 42 and 45
+   * - R16
+     - A stage whose command is a list of steps joined by ``&&`` wrote its
+       stamp when a step failed, because the shell's ``-e`` does not act on
+       a list (run 47's metal-only stage).
+     - high
+     - The stage macro fails the stage and writes no stamp when its command
+       fails. The stages of run 45 all succeeded, so none of its results
+       rest on this.
+     - run 47, a scratch Makefile with the macro
+   * - R17
+     - On run 42's base the metal-only stage's detailed route stopped at
+       1,023 violations, nearly all Metal Spacing between clock nets and
+       VDD on M1 and M2, which a session that reads the routed database
+       reports even with no edit.
+     - high
+     - Open. The ECO's route clears them by rerouting the clock nets, which
+       a metal-only change may do only on the metal layers; the cause in
+       the router's reading of the clock nets' rules was not found.
+     - run 47

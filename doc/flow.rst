@@ -124,13 +124,14 @@ leaf net follow one another, and the groups keep the U order by their mean
 place in it. A link between two leaf nets sees the skew between the branches,
 across clock gates too, and needs hold buffers in shift. On run 05's tree the
 leaf changes along the chains fell from 6,172 to 971 for 1.4% more scan wire.
-Within each run of four groups along a chain, the groups are put in falling
-order of their clock arrival at FF, so that a link inside a run goes from a
-later to an earlier branch and needs no hold buffer. The runs keep the U
-order, so the chain still crosses the die as placed. On run 37 this cut the
-hold buffers on scan links at CTS from 497 to 445 for 2.6% more flop-to-flop
-distance than the placement-time order. Repair buffers left without a load
-are removed.
+Within each run of eight groups along a chain, the groups are put in
+falling order of their clock arrival at FF, so that a link inside a run goes
+from a later to an earlier branch and needs no hold buffer. The runs keep
+the U order, so the chain still crosses the die as placed. The hold buffers
+on scan links after CTS were 497 without the ordering (run 36), 445 with
+runs of four (run 37) and 319 with runs of eight (run 39), and run 42's
+chains were 4.8% longer, flop to flop, than the placement-time order.
+Repair buffers left without a load are removed.
 
 3.4 Clock tree
 --------------
@@ -147,9 +148,11 @@ unchanged.
 that the tree builder puts between the ``clk_core`` port and the root of the
 register tree (``clkbuf_regs_0_clk_core``) to balance the ungated registers
 against the gated ones. Its estimate of the gated latency is high, and after
-the tree the ungated registers arrived 29 ps after the gated ones at FF
-(run 34). Delay buffers are taken out, the last one first, while the ungated mean
-arrival stays more than 5 ps after the gated mean; two of four went in run 36.
+the tree the ungated registers arrived 24 ps after the gated ones at FF
+(run 42, the hook's own reading). Delay buffers are taken out, the last one
+first, while the ungated mean arrival stays more than 5 ps after the gated
+mean; two of four went in runs 36 and 42, which left the ungated mean 1 ps
+before the gated one.
 
 Each macro then gets a clock buffer beside its clock pins. The buffer is fed
 from the nearest net of the ungated tree, the gate tree included, whose
@@ -208,8 +211,8 @@ The stage sets the platform's ``DONT_USE_CELLS`` again, which bars the HB
 hold buffers, so the hook releases them before its timing repair as the
 clock-tree stage does. Barred, the repair of run 40 used 1,202 BUFx2 for 709
 endpoints, and on the same CTS database with the HB cells released it used
-756 HB4xp67 and left hold at -5.4 ps against -7.8 ps (run 41). Global routing of run 09 used 30.8% of the
-resources on M2 to M6 with no overflow.
+756 HB4xp67 and left hold at -5.4 ps against -7.8 ps (run 41). Global
+routing of run 42 used 30.1% of the resources on M2 to M6 with no overflow.
 
 3.6 Final report
 ----------------
@@ -365,6 +368,9 @@ supplies                 global place, detail place, CTS     every supply pin on
                                                              after ``global_connect``
 check_placement          detail place, CTS                   no violation
 macro clock pins         CTS                                 exactly 30 found and reconnected
+clock routes             global route, before repair         no clock net routed over 2.0 times
+                                                             and 60 um over its CTS estimate; an
+                                                             estimate for every clock net
 =======================  ==================================  =====================================
 
 ``scripts/check_floorplan.tcl`` holds a placed database to the floorplan and
@@ -390,46 +396,46 @@ Paths inside the project enter the hash relative to the project's root, in
 the list of inputs and in the command, so a checkout at another path that
 shares the build folder finds every stage up to date.
 
-=========================  ===========================================================
-Target                     Work
-=========================  ===========================================================
-``platform``               derives the seven-metal platform
-``synth`` to               run the flow up to that stage
+============================  ===========================================================
+Target                        Work
+============================  ===========================================================
+``platform``                  derives the seven-metal platform
+``synth`` to                  run the flow up to that stage
 ``final``
-``place-gp``               the flow through global placement
-``eco``                    the routed-database ECO and its final report and GDS
-``views``                  GDS, LEF abstract, Liberty for SS, TT and FF (one session
-                           each), netlist, chain table, SPEF and SDC into
-                           ``build/views`` (Lira-OCT Integration Notes, section 2)
-``integration-check``      two abstracts on the NIC's grid with buses on the
-                           reserved tracks, and its two failing placements
-``ci``                     the test command: bench, coverage and mutants, the check
-                           scripts' failing cases, then ``ci-flow``, ``early`` and
-                           ``ci-integration``
-``ci-flow``                the flow through legalized placement, then the floorplan
-                           check on the good and the moved-pin database
-``check-floorplan``        the floorplan check on ``3_place.odb``
-``check-clock-routes``     the clock-route check on ``5_1_grt.odb`` (section 3.5)
-``check-clock-routes-bad`` the same check on a copy with one leaf buffer moved,
-                           which must fail
-``early``                  ``signoff run --early`` on the placed database
-``bench``                  ``signoff run --only lock,design,bench``
-``model``                  the Murphi models in ``model/murphi``
-``report-hold-buffers``    hold-buffer classes at FF of the final database, or of
-                           ``HOLD_ODB`` (a CTS or global-route database) on the
-                           flow's estimate
-``metal-synth``            the flow's synthesis of changed RTL, apart from the base
-``metal-eco``              a metal-only change, ``METAL_PATCH=FILE``, on the base
-                           (section 7.5)
-``metal-eco-bad``          a patch that resizes a base cell, which must be refused
-``report-metal-paths``     worst setup, hold and slew through a change's new nets
-``fence-proofs``           the proofs of two fence-unit mutants and their control
-                           mutant, outside CI
-``signoff``                the base and its ECO from an empty build folder, the
-                           views, the floorplan check, the own checks, the failing
-                           cases, ``early`` and ``ci-integration``, and
-                           ``signoff run signoff/lira_oct.toml``
-=========================  ===========================================================
+``place-gp``                  the flow through global placement
+``eco``                       the routed-database ECO and its final report and GDS
+``views``                     GDS, LEF abstract, Liberty for SS, TT and FF (one session
+                              each), netlist, chain table, SPEF and SDC into
+                              ``build/views`` (Lira-OCT Integration Notes, section 2)
+``integration-check``         two abstracts on the NIC's grid with buses on the
+                              reserved tracks, and its two failing placements
+``ci``                        the test command: bench, coverage and mutants, the check
+                              scripts' failing cases, then ``ci-flow``, ``early`` and
+                              ``ci-integration``
+``ci-flow``                   the flow through legalized placement, then the floorplan
+                              check on the good and the moved-pin database
+``check-floorplan``           the floorplan check on ``3_place.odb``
+``check-clock-routes``        the clock-route check on ``5_1_grt.odb`` (section 3.5)
+``check-clock-routes-bad``    the same check on a copy with one leaf buffer moved,
+                              which must fail
+``early``                     ``signoff run --early`` on the placed database
+``bench``                     ``signoff run --only lock,design,bench``
+``model``                     the Murphi models in ``model/murphi``
+``report-hold-buffers``       hold-buffer classes at FF of the final database, or of
+                              ``HOLD_ODB`` (a CTS or global-route database) on the
+                              flow's estimate
+``metal-synth``               the flow's synthesis of changed RTL, apart from the base
+``metal-eco``                 a metal-only change, ``METAL_PATCH=FILE``, on the base
+                              (section 7.5)
+``metal-eco-bad``             a patch that resizes a base cell, which must be refused
+``report-metal-paths``        worst setup, hold and slew through a change's new nets
+``fence-proofs``              the proofs of two fence-unit mutants and their control
+                              mutant, outside CI
+``signoff``                   the base and its ECO from an empty build folder, the
+                              views, the floorplan check, the own checks, the failing
+                              cases, ``early`` and ``ci-integration``, and
+                              ``signoff run signoff/lira_oct.toml``
+============================  ===========================================================
 
 ``NUM_CORES`` defaults to 10 and can be set on the command line, as can
 ``BUILD`` for another build folder, for example
@@ -563,8 +569,11 @@ clock tree                           1,706 register sinks, all 40 spare flops on
 In the full flow of run 14, the 40 groups held 920 cells (840 spare cells,
 1.27% of the 65,965 logic cells), every standard cell lay within 19.97 um of
 a group centroid, and ``make check-spare-grid`` passed on the signed-off
-database, as did equivalence and gate-level simulation. The groups are drawn
-in ``runs/run13_units.png``.
+database, as did equivalence and gate-level simulation. In run 42 the 40
+groups of 26 held 1,120 cells (1,040 spare cells, 1.63% of the 63,690 cells
+that ``make check-spare-grid`` counts), and every standard cell lay within
+19.94 um of a group centroid. The groups are drawn in
+``runs/run42_units.png``.
 
 7.5 Metal-only changes
 ----------------------
@@ -609,3 +618,11 @@ spares left and names each group that gave up its only cell of a kind.
 new nets, one session for each mode and corner, on sign-off's extraction.
 ``make metal-eco-bad`` gives the session a patch that resizes one base cell
 and must see it refused before any wire is touched.
+
+``tests/cases/metal_eco`` holds a one-gate change for trying the stage: an
+RTL patch that ANDs ``ack_in_ready`` with ``ack_in_valid`` at the port, and a
+script that writes its patch for a given base. On a copy of run 42's build
+(run 47) the session connected the spare AND2 and moved the port buffer's
+pin, but the detailed router stopped at 1,023 violations, nearly all Metal
+Spacing between clock nets and VDD on M1 and M2, so the stage failed. The
+same patch had routed clean on run 43's database.

@@ -143,17 +143,25 @@ have one typical view only. Every arc through a macro is therefore an
 estimate, and at SS and FF it is the typical macro delay under the 10%
 derate. Each model says so in its header.
 
-The clock insertion delay that the models carry, from the clock pin to the
-registers, is given in the following table for the models made from run 03's
-routed database (rise, with the derates).
+The clock insertion delay that the models carry, from the clock pin to its
+sinks (``min_clock_tree_path`` and ``max_clock_tree_path``, rise), is given in
+the following table for release 1.3's views, made from run 42's ECO
+database, with release 1.2's views (run 22) in parentheses.
 
-======  =================  =================
-Corner  ``clk_core`` (ps)  ``clk_ring`` (ps)
-======  =================  =================
-SS      237 to 366         127 to 149
-TT      185 to 292         97 to 111
-FF      154 to 250         81 to 90
-======  =================  =================
+======  ===============================  =============================
+Corner  ``clk_core`` (ps)                ``clk_ring`` (ps)
+======  ===============================  =============================
+SS      183 to 367 (219 to 388)          128 to 149 (128 to 150)
+TT      155 to 299 (173 to 305)          99 to 111 (98 to 111)
+FF      139 to 261 (146 to 259)          82 to 90 (81 to 91)
+======  ===============================  =============================
+
+The ``clk_core`` minimum fell by 7 to 36 ps, and the maximum fell by 21 ps at
+SS and moved by 6 ps at most at TT and FF. Release 1.3 clocks the SRAMs ahead
+of their launching registers and
+shortens the delay string in front of the register tree; which sinks set the
+views' minimum was not traced. A top that balances its clock to the views
+must use release 1.3's figures for hold into the block.
 
 2.4 Comparison with release 1.0
 --------------------------------
@@ -414,7 +422,8 @@ quality.
   Liberty, and the specification's SRAM powers that the drop analysis adds.
 * The static drop, which counts the macro power twice (section 7).
 * The mean current a landing, which shares the rail current evenly.
-* The insertion delays of section 2.3, which are run 03's.
+* The insertion delays of section 2.3, which rest on the typical-only SRAM
+  views for the SRAM clock pins.
 
 9. Two-copy check
 =================

@@ -183,10 +183,7 @@ The behaviour seen on the ring is given in the Lira-OCT Interface
 Specification, section 7.4.
 
 The clear by write was added in release 1.2 as a metal-only change on the
-spare cells of release 1.1. Its RTL change is kept as the patch
-``eco/error_clear_rtl.patch``, which the build applies to a copy of ``rtl/``.
-The release 1.1 RTL and scripts are left as they are, so that the base layout
-still rebuilds.
+spare cells of release 1.1, and release 1.3 builds it from the RTL.
 
 3. Memories
 ===========

@@ -21,16 +21,15 @@ File                              Content
 ``model/lira_ref_model.sv``       package ``lira_ref_model``, class ``reference_model``
 ``sim/macros/*.sv``               simulation models of the four macro masters
 ``design.json``                   sources, clocks, resets and the runs
-``eco/error_clear_rtl.patch``     RTL change of release 1.2 (error-counter clear)
-``eco/error_clear_bench.patch``   testbench and model change of release 1.2
-``eco/mutant_tests_bench.patch``  tests for the mutant survivors and the ring-reset
-                                  arm of the core port (section 3.3)
 ``tests/formal/fence/``           proofs of two fence-unit mutants (section 4.3)
 ================================  ===================================================
 
-The release 1.1 sources are kept unchanged. The build applies the three
-patches to a copy of them, in the order of the table, and the results of
-section 4 are taken on that copy.
+Release 1.3 folds release 1.2's RTL, model and bench patches, the tests for
+the mutant survivors and the ring-reset arm of the core port (section 3.3)
+included, into ``rtl/``, ``model/`` and ``tb/``. The bench and model are those
+of the bench commit ``a654c10`` as its patches built them, and sign-off's lock
+check compares them on every whole run. Sections 4.1 to 4.3 were taken at
+``a654c10`` on that patched copy, which has the same bench, model and RTL.
 
 1.1 Clocks and resets
 ---------------------
@@ -439,6 +438,12 @@ failing on the mutant or fault of its last column and passing without it.
 
 4.1 Runs on the RTL
 -------------------
+
+Release 1.3 runs the locked bench on the folded sources. Its sign-off
+(run 45) gave the bench figures, coverage and default draw of this
+section: 666, 999 and 8, 845 of 847 lines and 376 of 379 branches, 30 of 30
+mutants and 19 of 20 in control with mutant 104 surviving, whose verdict is
+in section 4.3.
 
 The results of sections 4.1 to 4.3 were taken at commit ``a654c10`` on the
 patched copy of section 1 with ``signoff run --only

@@ -42,11 +42,29 @@ Run  Commit     Stage reached            WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 28   a654c10    mutant draws, bench      --        --         --         --        --     --
 29   a654c10    partial sign-off on 23   --        --         --         --        --     --
 30   a654c10    CI, fresh clone          --        --         --         --        --     --
+31   3a76fcd    CTS, release 1.2 flow    +20.3 C   --         +9.7 C     --        --     --
+32   3a76fcd    CTS trial, SRAM feeds    +20.5 C   --         +9.5 C     --        --     --
+33   3a76fcd    CTS trial, gate options  +27.0 C   --         +9.9 C     --        --     --
+34   3a76fcd    CTS trial, feeds moved   +30.7 C   --         +9.8 C     --        --     --
+35   3a76fcd    CTS trial, derate        +30.7 C   --         +9.8 C     --        --     --
+36   3a76fcd    CTS trial, root cut      +22.4 C   --         +10.0 C    --        --     --
+37   3a76fcd    CTS trial, chain runs    +22.2 C   --         +10.0 C    --        --     --
+38   3a76fcd    CTS trial, lead 40 ps    +24.8 C   --         +10.0 C    --        --     --
+39   3a76fcd    CTS trial, regs feed     +23.5 C   --         +9.8 C     --        --     --
+40   96e44db    ECO session, stopped     +12.9 E   --         +8.1 E     0         0      --
+41   4627b42    GRT trial on 40          --        --         -5.4 G     0         --     --
+42   4627b42    make eco, views, record  +21.0 S   0 S        +8.2 S     0         0      17,114
+43   4627b42    ECO session on 40        +21.0 E   --         +8.1 E     --        0      --
+44   67fcddc    CI, fresh clone          --        --         --         --        --     --
+45   3969c9d    make signoff             +21.0 S   0 S        +8.2 S     0         0      17,114
+46   3969c9d    second checkout on 42    --        --         --         --        --     --
+47   3969c9d    metal-only case, failed  --        --         --         --        1,023  --
+48   3969c9d    CI, fresh clone          --        --         --         --        --     --
 ===  =========  =======================  ========  =========  =========  ========  =====  ==========
 
 P is at placement with ideal clocks, T after the clock tree before repair,
 C after the clock tree and its repair, G after global route and its repair,
-S from the sign-off run (hold in
+E from an ECO session's extracted view, S from the sign-off run (hold in
 shift for run 03, at FF for runs 05 and 07). Run 07 is the ECO on run 05's
 routed database and the sign-off that gave SIGNOFF PASS; its record is
 section 4 and 5 of ``run05_clean_flow.rst``. Runs 08 to 10 are recorded in
@@ -69,6 +87,15 @@ rebuilt the metal-only stage with its new inputs on a copy of run 23's build,
 runs 26 and 28 took three draws after the tests, runs 27 and 29 the bench,
 gate-level, coverage and mutant checks on run 23's build, and run 30 timed
 CI.
+Runs 31 to 48 are release 1.3, recorded in ``run31_release_1_3.rst``: runs
+31 to 39 are CTS trials on one placement, run 40 the first base (stopped
+after its ECO session), run 41 a global-route trial on it, run 42 the base
+whose views and sign-off record ``3969c9d`` holds, with its ECO stage run
+again for the SLVT recovery, run 43 the new ECO on run 40's database, runs
+44 and 48 CI, run 45 the release run, run 46 a second checkout on run 42's
+build folder and run 47 a metal-only change on a copy of it. Runs 32 to 39
+and 41 ran the hooks as they stood in the working tree, with the settings
+that the record gives; ``96e44db`` and ``4627b42`` hold their final form.
 The sign-off figures of run 07 are in ``runs/signoff.csv``; run 05's
 sign-off ran on the database before its ECO.
 Area is standard cells plus the 7,946 um2 of macros (run 01: the flow's design area).
@@ -76,13 +103,18 @@ Area is standard cells plus the 7,946 um2 of macros (run 01: the flow's design a
 2. Pictures
 ===========
 
-The pictures in this folder are generated and listed in the following table
-with their generator. The run 03 maps take the feed points of that run's
+The pictures and report excerpts in this folder are generated and listed in
+the following table with their generator. The run 03 maps take the feed points of that run's
 die from commit ``6976001``.
 
 ==========================  =====================================================================
 File                        Generator
 ==========================  =====================================================================
+``run42_units.png``         ``scripts/layout_picture.py units`` on run 42's ECO ``6_final.odb``
+``run42_clock.png``         ``scripts/layout_picture.py clock --width 1800`` on the same database
+``run42_clock_tree.txt``    ``scripts/report_clock_tree.tcl`` on the same database and its SPEF,
+                            SS, TT and FF
+``run42_hold_buffers.rst``  ``make report-hold-buffers`` on the database of run 42's first ECO
 ``run13_units.png``         ``scripts/layout_picture.py units`` on run 13's ECO ``6_final.odb``
 ``run22_change.png``        ``scripts/layout_picture.py change`` on run 19's ``eco/6_final.odb``,
                             run 22's ``metal/6_final.odb`` and its ``patch.tcl``

@@ -10,129 +10,109 @@ error counters. The block is `lira_oct`, closed with OpenROAD-flow-scripts on
 ASAP7 cut to seven metals (M1 to M7) at 800 MHz, with 19 SRAM macros, and is
 placed twice by the NIC in orientation R0.
 
-![Lira-OCT placed by unit: pipe 0, pipe 1 and the common units around the 19 SRAM macros, with the 40 spare-cell groups](runs/run13_units.png)
+![Lira-OCT placed by unit: pipe 0, pipe 1 and the common units around the 19 SRAM macros, with the 40 spare-cell groups](runs/run42_units.png)
 
 ## Status
 
-Release 1.2 (commit `db076e5`, Lira-OCT Release Notes, section 1) lets a
-write clear an error counter, made on the metal layers of release 1.1 with
-its spare cells. It is signed off: run 23, `make signoff`
-at 10 threads in a fresh clone of `db076e5` with an empty build folder, took
-6,934 s (1 h 56 min) and gave `SIGNOFF PASS lira_oct: 31 passed; not
-applicable: antenna, levels, faults`, with sign-off's frozen check on
-release 1.1's base applicable and passed. The rebuilt base matched the
-digest recorded from a clean build of release 1.1 (run 19) on all 56 rows,
-and the floorplan check, all nine own checks and the failing cases passed.
-The clear uses 50 spare cells and rewires 262 pins; no cell was added,
-moved, resized or removed.
+Release 1.3 (commit `3969c9d`, Lira-OCT Release Notes, section 1) is a new
+base of the block with release 1.2's function built from the RTL: the
+error-counter clear, its bench and model are folded into `rtl/`, `tb/` and
+`model/`, and the pins, outline, abstract and feed points stay release
+1.0's. It is signed off by run 45, `make signoff` at 10 threads in a fresh
+clone of `3969c9d` with an empty build folder: it gave `SIGNOFF PASS lira_oct: 30 passed; not applicable: frozen, antenna, levels, faults` in 5,394 s (1 h 30 min), with the committed views rebuilt equal (4 of 4) and the record within 2% (21 of 21). The make target itself exited with status 2, because the failing case of the ECO-wire count, `make report-eco-wires-bad`, stopped on a wire with a patch rectangle; the case is fixed in `b14619f` and failed its bad input as it must on run 42's equal database, but a whole `make signoff` at that commit was not run. The SRAM clocks now
+lead the registers that launch into them, the string of delay buffers in
+front of the register tree is cut, the chains are ordered by clock arrival,
+the hold repair at global route uses the HB cells, and the ECO moves SLVT
+cells with setup to spare back to LVT.
 
-The bench of release 1.2 was extended afterwards; its commit is `a654c10`
-(Release Notes, section 1.6), which changes no RTL, flow script or
-constraint: tests for the mutant survivors of three draws and for the ring
-reset in a clear's decode cycle, as `eco/mutant_tests_bench.patch`. Its
-partial run, run 29, `signoff run signoff/lira_oct_eco.toml --only
-bench,gatesim,coverage,mutants --record` at `a654c10` on run 23's build,
-passed all four checks (24 of 24 gate-level runs) and ended with `SIGNOFF
-PARTIAL`, as every `--only` run does. Release 1.2 itself stays the block of
-`db076e5`, signed off by run 23.
+Later commits change documents and run records, `7574621` makes a stage
+whose command is a list of steps fail when a step fails, and `b14619f` fixes
+the ECO-wire failing case. Neither changes the block.
 
-Release 1.1 (commit `f882de3`, Lira-OCT Release Notes, section 2) is
-signed off: run 18, `make signoff` in a fresh clone, gave `SIGNOFF PASS
-lira_oct: 30 passed`. It added the spare cells, recovered most hold buffers,
-kept release 1.0's pins and abstract and put the committed views under
-sign-off. Release 1.0 (commit `3794386`, Release Notes, section 3) is signed
-off by run 07. Release 1.1 stays buildable from its commit, and release 1.2's
-`make eco` rebuilds its layout unchanged, since the release 1.1 RTL, flow
-scripts and constraints are kept; release 1.2's RTL, model and bench changes
-are the patches in `eco/`.
+Release 1.2 (commit `db076e5`, Release Notes, section 2) was made on the
+metal layers of release 1.1 and is signed off by run 23; release 1.1
+(`f882de3`, section 3) by run 18 and release 1.0 (`3794386`, section 4) by
+run 07. Each stays buildable from its own commit.
 
 Open items:
 
-- The router changed the wires of 432 nets away from the change in run 22,
-  because its passes work over the whole die. Only sign-off's checks cover
-  them.
-- Spare groups g6_3, g6_4, g7_3 and g7_4, next to the core port, gave up
-  their only non-inverting 2-input cells, three of them their AOI/OAI cells.
-  790 spare cells (1.20%) are left.
-- A ring reset that the core sees in the decode cycle of a clear is reached
-  only by cutting one ring cycle to a core period, which stands in for two
-  synchronizer bits that resolve a core cycle apart.
-- Mutant survivors after the new tests (run 28): 1 of the default draw,
-  5 of `--seed 7` and 3 of `--seed 23`, whose fresh figure (run 26) had 4
-  survivors in the all class and 2 in control. Each has its verdict in the
-  Verification Plan, section 4.3. Two rest on proofs of the fence unit that
-  assume input rules of `lira_issue` which are not proved, and three on
-  proofs written out by hand and not checked by a tool.
+- Hold buffers: 2,082 at the end (run 42), over the 2,000 aimed at. Global
+  routing adds 610 to the 1,472 after CTS, most of them on functional paths
+  between clock gates, because the routed gated trees spread more than the
+  placement estimate shows. A trim of the gated domains by cell flavour at
+  global route was tried on run 40's database and left the spread of the
+  domain means at 31 ps against 34 ps, so it was not kept.
+- `make signoff` at `3969c9d` exited with status 2 (run 45) on the crashed
+  failing case above; a whole run at `b14619f` is still to be made.
+- The ECO changes wires away from its edits: 442 nets for one hold buffer on
+  run 40's database (run 43). They come from the detailed router's repair of
+  clock-net spacing on M1 and M2, which a routed database shows even with no
+  edit. `make report-eco-wires` counts them by class; its verdict is FAIL
+  and is recorded.
+- The metal-only stage did not route a one-gate change on a copy of run 42's
+  build (run 47): the detailed router left 1,023 violations, Metal Spacing
+  between clock nets and VDD on M1 and M2. The stage itself, its patch
+  format and its failing case are in place, but a metal-only change on this
+  base is not shown to work.
+- Mutant survivors (run 28, on the bench that the lock now holds): 1 of the
+  default draw, 5 of `--seed 7` and 3 of `--seed 23`, each with its verdict
+  in the Verification Plan, section 4.3. Two rest on proofs of the fence
+  unit that assume input rules of `lira_issue` which are not proved, and
+  three on proofs written out by hand and not checked by a tool.
 - Shift mode is not simulated, so the `test_mode` arm of the reset
-  synchronizer is not covered.
-- The stage hashes of the Makefile include the absolute path of the
-  platform copy, so a checkout at another path reruns every stage from
-  synthesis even with the same content.
-- Hold buffers on macro inputs: 2,053 of the 4,030 (run 13's classes), the
-  SRAM clock arriving about 26 ps after the registers that launch into it.
-- A placement change can route a clock net far longer than CTS estimated
-  (run 16); the flow has no check for it before hold repair.
-- The SLVT share is 14.98%, just under release 1.1's 15%.
+  synchronizer is not covered. A ring reset in the decode cycle of a clear is
+  reached only by cutting one ring cycle to a core period.
 - The SRAM views are typical-only fakeram and fakeregfile models, so timing
   and power through the macros are estimates, and the GDS holds the macros
-  as empty cells.
+  as empty cells. The macros are 123.2 mW of the 136.6 mW.
 - The two-copy integration check uses abstracts and runs no DRC or LVS on
   the test top.
-- The ECO's setup and hold swap procedures repeat about 35 lines of path
-  walking (`flow/eco/eco_fix.tcl`), and the search for port registers is
-  written twice. They stay as they are until a release rebuilds the base,
-  and `eco/metal_eco.tcl` repeats about 12 lines of that ECO's route retry
-  for the same reason.
+- `eco/metal_eco.tcl` repeats about 12 lines of the ECO's route retry.
 
 RTL freeze is at commit `17b9b7f`; the only RTL change since is release
-1.2's patch `eco/error_clear_rtl.patch`. The figures below are from run 23
-for release 1.2 (sign-off record in `runs/signoff.csv`, renewed by run 22,
-and its bench figures by run 29), runs 26, 28 to 30 for the bench commit,
-run 18 for release 1.1 and run 07 for release 1.0; the runs and their
-records are listed in `runs/README.rst`.
+1.2's error-counter clear, folded in at `3a76fcd`. The figures below are
+from run 45 unless stated (sign-off record in `runs/signoff.csv`, renewed
+by run 42), and the runs and their records are listed in `runs/README.rst`.
 
-![Release 1.2: the 50 used spare cells, the new nets and the other rerouted nets of run 22](runs/run22_change.png)
+![Release 1.3: the clock nets as routed by tree, the SRAM feeds in bold](runs/run42_clock.png)
 
 ## Targets
 
-The targets of release 1.2 are listed in the following table against the
+The targets of release 1.3 are listed in the following table against the
 measured figure and the run that gave it. Timing and power figures rest on
 the typical-only SRAM views and are estimates for paths through the macros.
 
-| Release 1.2 target | Limit | Measured | Run |
-|---|---|---|---|
-| Sign-off with frozen, equiv, rtl and rebuilt | SIGNOFF PASS | PASS, 31 checks, all four applicable | run 23 |
-| Base digest equal to release 1.1's (run 19) | equal | 56 of 56 rows | run 23, `make base-digest` |
-| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0; 547 nets rerouted | run 23 sign-off frozen |
-| Setup at SS, func | >= +20 ps | +22.9 ps (TT +196.0, FF +280.1) | run 23 sign-off |
-| Hold at FF, func and shift | >= +5 ps | +7.0 ps (SS +23.4, TT +14.1) | run 23 sign-off |
-| New paths: setup at SS, hold at FF, slew | met | +370.9 ps, +79.4 ps, 225.1 ps | run 23, `make report-clear-paths` |
-| Slew at SS | <= 320 ps | 286.8 ps | run 23 sign-off |
-| IR drop per rail | <= 3% | VDD 2.48%, VSS 2.78% | run 23 sign-off |
-| SLVT share | 14.98%, unchanged | 14.98% | run 23, `make check-slvt` |
-| Spare cells left | >= 1% | 790 (1.20%), four groups listed | run 23, `make check-spare-grid` |
-| Die, pins, abstract pins and M7 obstructions | as release 1.0 | equal (400 pins, 534 obstructions) | run 23, `make views-compare` |
-| Two-copy integration check | pass | pass, both bad placements fail | run 23 |
-| Committed views rebuilt | equal | 4 of 4 | run 23 sign-off |
-| Bench | 666, 999, 8 or better | 666, 999, 8; 4.9 to 5.7 s CPU for all runs at `a654c10` | run 23 sign-off; run 28 |
-| Coverage, mutants | pass | 99.5% / 98.7%, 93.3% / 85% | run 23 sign-off |
-| Bench at `a654c10`: bench, gatesim, coverage, mutants | pass | pass; 845 of 847 lines, 376 of 379 branches, 30/30 and 19/20 | run 29 (partial) |
-| Mutant draws `--seed 7`, fresh `--seed 23` | 26 of 30, 14 of 20 | 27 and 18 (run 28); 26 and 18 as drawn (run 26), 29 and 18 with its tests (run 28) | runs 26, 28 |
-| Power (sign-off workload, TT) | none | 137.0 mW | run 23 sign-off |
-| CI | about 20 min | 1,081 s (18 min) at `a654c10` on an otherwise idle machine, rc 0 | `.ci/run` in a fresh clone, empty HOME, `NUM_CORES=4` (run 30) |
+| Release 1.3 target | Release 1.2 (run 23) | Target | Measured | Run |
+|---|---|---|---|---|
+| Sign-off | PASS | SIGNOFF PASS, one clean `make signoff` | SIGNOFF PASS, 30 checks; `make signoff` exit 2 on one failing-case script, fixed in `b14619f` | run 45 |
+| Setup at SS, func | +22.9 ps | >= +20 ps | +21.0 ps | run 45 sign-off |
+| Hold at FF (SS, TT), func and shift | +7.0 ps | >= +5 ps | +8.2 ps (SS +20.7, TT +15.3) | run 45 sign-off |
+| Hold buffers, all | 4,030 | <= 2,000 | 2,082, missed (1,472 after CTS) | run 42, `make report-hold-buffers` |
+| Hold buffers on SRAM inputs | 2,053 | <= 400 | 357 | run 42 |
+| Port-register clock spread | 50.9 ps | <= 62.5 ps | 51.4 ps | run 45 sign-off |
+| Clock-pin slew at TT | 52.1 ps | <= 60 ps | 39.5 ps | run 45 sign-off |
+| Standard-cell area | 9,376 um2 | lower | 9,168 um2 | run 45 sign-off |
+| Placed cells without spares | 66,449 | lower | 64,173 | run 45, `make check-cell-count` |
+| Power at TT, sign-off workload | 137.0 mW, cells 13.8 | lower | 136.6 mW, cells 13.4 | run 45 sign-off |
+| SLVT cells | 10,089 (14.98%) | <= 10,089 | 1,289 (1.97% of 65,293) | run 45, `make check-slvt` |
+| Slew at SS; IR drop | 286.8 ps; 2.48% / 2.78% | <= 320 ps; <= 3% | 312.2 ps (FF 319.1 ps); 2.47% / 2.78% | run 45 sign-off |
+| Spare cells | 840 in 40 groups, 19.97 um | >= 1%, <= 25 um | 1,040 in 40 groups (1.63%), 19.94 um | run 45, `make check-spare-grid` |
+| Pins, outline, abstract, integration | release 1.0's | equal; two-copy check | equal (400 pins, 534 M7 rectangles); pass | run 45 |
+| ECO reroutes away from the change | 16,432 (release 1.1) | counted by class | 442, by class (Release Notes, section 1.4) | run 43 |
+| Bench, coverage, mutants | 666 / 999 / 8 | lock equal, pass | lock equal; 666 / 999 / 8; 845 of 847 lines, 376 of 379 branches; 30 of 30, 19 of 20 | run 45 sign-off |
+| CI | 1,081 s idle | about 20 min beside a flow run | 1,053 s at `3969c9d` beside run 45; 1,157 s at `67fcddc` beside run 42 | runs 48, 44 |
 
-The targets of release 1.1 and 1.0 and their figures are in the Lira-OCT
-Release Notes, sections 2.3 and 3.4.
+The targets of releases 1.2, 1.1 and 1.0 and their figures are in the
+Lira-OCT Release Notes, sections 2.3, 3.3 and 4.4.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off; only
 `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts at `$FLOW_HOME` with the
 ASAP7 platform, Yosys with its built-in slang front end, OpenROAD, Verilator,
-GNU patch,
 Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), and, outside
-CI, Debian's `rumur` for the protocol models and SymbiYosys (`sby`) with
-Yices for the fence proofs.
+CI, Debian's `rumur` for the protocol models, SymbiYosys (`sby`) with Yices
+for the fence proofs, and GNU patch for the one-gate metal-only case.
 
 ## Use
 
@@ -140,11 +120,9 @@ The test command, which `.ci/run` calls, is
 
     make ci NUM_CORES=4
 
-It applies the patches of `eco/` to a copy of the sources, runs the bench,
-coverage and mutants of release 1.2 through `signoff`, and runs the
-project's own check scripts and report pictures on their failing cases. It
-then runs release 1.1's flow, which release 1.2 changes only on the metal
-layers, through placement with the floorplan check and its failing case,
+It runs the bench, coverage and mutants through `signoff`, the project's
+own check scripts and report pictures on their failing cases, the flow
+through legalized placement with the floorplan check and its failing case,
 `signoff run --early` on the placed database, and the two-copy integration
 check on that database's abstract.
 
@@ -152,16 +130,22 @@ check on that database's abstract.
 (Verification Plan, section 4.3), about 25 minutes outside CI, and checks
 that a control mutant fails them.
 
-`make signoff` rebuilds everything from an empty build folder: release
-1.1's flow to GDS and its ECO (the base), the base digest against
-`eco/base_1_1.digest`, the synthesis of the patched RTL, the metal-only
-change (`make metal-eco`), the views, the floorplan check, the own checks,
-the failing cases of the digest and the derivation, the flow checks of
-`make ci` on the rebuilt base (`check-floorplan-bad`, `early`, `ci-integration`),
-`signoff run signoff/lira_oct_eco.toml` and the report of the new paths. It
-runs at 10 threads (`NUM_CORES`), the count at which the base digest was
-recorded and the committed views were built, because a run repeats exactly
-only at a fixed thread count. Run 23 took 1 h 56 min on a 15-core machine that ran a CI check beside it for part of the time.
+`make signoff` rebuilds everything from an empty build folder: the flow to
+GDS with the clock-route check at global route, the ECO on the routed
+database, the views, the floorplan check, the own checks, the failing cases
+of the floorplan, clock-route, metal-only and ECO-wire checks, `early`,
+`ci-integration`, the ECO-wire count and `signoff run
+signoff/lira_oct.toml`. It runs at 10 threads (`NUM_CORES`), the count at
+which the committed views were built, because a run repeats exactly only at
+a fixed thread count. Stage stamps hash the content of each stage's inputs
+with the project's paths relative to its root, so a second checkout at
+another path that shares the build folder reruns nothing (run 46).
+
+`make metal-eco METAL_PATCH=FILE` wires a metal-only change onto the spare
+cells of the base, and `signoff run signoff/lira_oct_metal.toml` signs it off
+against the changed RTL with the base as the frozen check's start
+(Implementation Flow, section 7.5). On this base its route did not finish
+clean (run 47, open items).
 
 ## Views
 
@@ -189,8 +173,8 @@ are in the Lira-OCT Integration Notes.
 | `constraints/` | SDC by mode: func, shift and the flow's own |
 | `flow/` | ORFS configuration, floorplan, power grid, scan, spare cells, stage hooks and ECO |
 | `scripts/` | technology script, own sign-off checks, reports |
-| `signoff/` | sign-off configurations of the base and of the metal-only change, locked limits, feed points |
-| `eco/` | release 1.2's RTL, model and bench patches, base digest and the metal-only change's scripts |
+| `signoff/` | sign-off configurations of the block and of a metal-only change, locked limits, feed points |
+| `eco/` | the metal-only stage: its make rules, patch session, netlist dump and path report |
 | `doc/` | specification, interface, floorplan, flow, verification, review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `views/` | committed abstract and Liberty, release 1.0's abstract for comparison |
