@@ -56,8 +56,8 @@ FLOORPLAN_INPUTS := flow/floorplan.mk $(wildcard flow/floorplan/*.tcl) $(wildcar
 PLACE_GP_INPUTS  := flow/scan/stitch_chains.tcl flow/spares/insert_spares.tcl flow/hooks/post_global_place.tcl flow/hooks/checks.tcl
 PLACE_INPUTS     := flow/hooks/post_detail_place.tcl flow/spares/fix_spares.tcl
 CTS_INPUTS       := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/port_registers.tcl \
-                    flow/scan/restitch_chains.tcl flow/hooks/clock_routes.tcl
-ROUTE_INPUTS     := flow/hooks/post_global_route.tcl flow/hooks/clock_routes.tcl
+                    flow/scan/restitch_chains.tcl flow/hooks/clock_routes.tcl flow/hooks/clock_split.tcl
+ROUTE_INPUTS     := flow/hooks/post_global_route.tcl flow/hooks/clock_routes.tcl flow/hooks/clock_split.tcl
 FINAL_INPUTS     := flow/hooks/post_final_report.tcl
 
 # -----------------------------------------------------------------------------

@@ -488,3 +488,5 @@ lira_check_placement   cts
 
 source $::env(LIRA_ROOT)/flow/hooks/clock_routes.tcl
 lira_record_clock_estimates
+source $::env(LIRA_ROOT)/flow/hooks/clock_split.tcl
+lira_record_clock_wire_delays

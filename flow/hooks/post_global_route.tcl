@@ -15,6 +15,13 @@ source $::env(LIRA_ROOT)/flow/hooks/clock_routes.tcl
 lira_check_clock_routes
 
 # -----------------------------------------------------------------------------
+# Clock nets routed far over their estimate
+# -----------------------------------------------------------------------------
+
+source $::env(LIRA_ROOT)/flow/hooks/clock_split.tcl
+lira_split_routed_clock_nets
+
+# -----------------------------------------------------------------------------
 # Repair design
 # -----------------------------------------------------------------------------
 
