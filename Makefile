@@ -141,7 +141,7 @@ ECO_COMMAND = mkdir -p $(ECO_DIR) $(ECO_RESULTS) && \
   $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 eco: final
-	$(call stage,eco,final,flow/eco/eco_fix.tcl flow/hooks/port_registers.tcl,$(ECO_COMMAND))
+	$(call stage,eco,final,flow/eco/eco_fix.tcl flow/eco/route_rules.tcl flow/hooks/port_registers.tcl,$(ECO_COMMAND))
 
 # Nets whose wires the ECO changed, by class against the lists that the ECO
 # session writes (Implementation Flow, section 3.7). The router's repair

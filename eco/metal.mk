@@ -54,7 +54,7 @@ metal-eco:
 	$(METAL_BASE_CHECK)
 	@test -n "$(METAL_PATCH)" || { echo "metal-eco: give the patch, METAL_PATCH=FILE" >&2; exit 1; }
 	@test -f "$(METAL_PATCH)" || { echo "metal-eco: no patch $(METAL_PATCH)" >&2; exit 1; }
-	$(call stage,metal-eco,eco,$(abspath $(METAL_PATCH)) eco/metal_eco.tcl,$(METAL_COMMAND))
+	$(call stage,metal-eco,eco,$(abspath $(METAL_PATCH)) eco/metal_eco.tcl flow/eco/route_rules.tcl,$(METAL_COMMAND))
 
 # The session must refuse a patch that resizes a base cell, before it routes
 metal-eco-bad:

@@ -167,6 +167,8 @@ proc eco_failed_nets {block text} {
 
 # A pin of an untouched net can lose its access point next to a rerouted one
 # (DRT-1231). Such nets lose their wires too, three attempts at most.
+source $::env(LIRA_ROOT)/flow/eco/route_rules.tcl
+set released_rules [lira_release_route_rules $block $changed]
 set drc_report $out/metal_route_drc.rpt
 file delete -force $drc_report
 set attempts 0
@@ -197,6 +199,7 @@ if {$violations} {
     error "metal_eco: detailed route left $violations violations ($drc_report)"
 }
 puts "metal_eco: detailed route clean after [expr {$attempts + 1}] attempts"
+lira_restore_route_rules $released_rules
 
 # -----------------------------------------------------------------------------
 # Results

@@ -744,6 +744,8 @@ if {[dict size $rerouted] == 0} {
     # its wires too, and the route is tried again, three times at most. A full
     # reroute is no way out: on run 03's database it left 2,557 violations
     # after 75 minutes.
+    source $root/flow/eco/route_rules.tcl
+    set released_rules [lira_release_route_rules $block $rerouted]
     set drc_report $out/eco_route_drc.rpt
     file delete -force $drc_report
     set route_args [list -verbose 1 -output_drc $drc_report]
@@ -773,6 +775,7 @@ if {[dict size $rerouted] == 0} {
         error "eco: detailed route left $violations violations ($drc_report)"
     }
     puts "eco: detailed route done after [expr {$attempts + 1}] attempts"
+    lira_restore_route_rules $released_rules
 }
 
 # Nets and cells for the wire count, one name a line
