@@ -747,8 +747,9 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
      - medium
      - Swaps are made with the route closed. On release 1.2's base the nets
        changed outside the ECO's lists fell from 1,032 to 505. Of these, 487
-       also change when the database is routed with no edit, from the
-       router's repair of clock-net spacing on M1 and M2, which stays open.
+       also changed when the database was routed with no edit, from the
+       router's reroute of the clock nets with non-default rules on M1 and
+       M2; that cause is R17.
      - ``make report-eco-wires``, runs 43 and 45
    * - R15
      - The flow's repairs and the ECO's setup swaps left 11,065 SLVT cells on
@@ -772,9 +773,55 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
      - On run 42's base the metal-only stage's detailed route stopped at
        1,023 violations, nearly all Metal Spacing between clock nets and
        VDD on M1 and M2, which a session that reads the routed database
-       reports even with no edit.
+       reports even with no edit. The nets are the 224 that CTS gave a
+       non-default rule: on run 42's ``5_2_route.odb`` with no edit, the
+       router's first pass had 386 violations at 70% of the die with the
+       rules and none without them.
      - high
-     - Open. The ECO's route clears them by rerouting the clock nets, which
-       a metal-only change may do only on the metal layers; the cause in
-       the router's reading of the clock nets' rules was not found.
-     - run 47
+     - The ECO and metal-only sessions take the rule off every net that
+       they leave alone for the route and put it back after it
+       (``flow/eco/route_rules.tcl``). Run 51: the one-gate change routed
+       clean after two attempts, and 4 nets changed wires, with one new
+       net and no clock net.
+     - runs 47 and 51, probes of run 42's ``5_2_route.odb``
+   * - R18
+     - Around pipe 0's window SRAMs the global router joined branch nets of
+       the window's w_clk and y_clk trees, 130 to 160 um long, in long
+       serial runs, and their wire delay at FF rose from 34 to 83 ps over
+       the placement estimate that CTS balanced. The window's registers
+       came 34 ps later than after CTS against 17 ps for the rest of the
+       die, and about 250 of the 610 hold buffers added at global route
+       sat between the window's x_clk, y_clk and w_clk registers (run 42).
+       The clock-route check passed, because the routes were at most 1.5
+       times their estimated length.
+     - medium
+     - At global route, a clock net whose routed wire delay runs more than
+       15 ps over the estimate recorded after CTS has its loads more than
+       10 ps late moved onto a new BUFx16f at their centroid, before the
+       repair (``flow/hooks/clock_split.tcl``). On run 42's CTS database,
+       7 nets were split, the gated registers' spread at FF after global
+       route fell from 105.5 to 80.9 ps, and hold buffers at global route
+       came to 1,831 against 2,082 (run 50).
+     - runs 50 and 52
+   * - R19
+     - Buffers made in the database directly (``dbInst_create``) in the
+       global-route stage stopped the repair after it with EST-0104
+       (inconsistent parasitics state), and ``insert_buffer`` crashed
+       (SIGFPE in the detailed placer's ``pointOffMacro``) in a session
+       where the detailed placer had not yet run.
+     - low
+     - The split inserts its buffers with ``insert_buffer`` after one
+       ``detailed_placement``, which moves no cell of the legal CTS
+       placement.
+     - runs 50 and 52
+   * - R20
+     - With the rules taken off for the route, the router wrote 119 of the
+       untouched clock nets back with their segments marked TAPER in the
+       DEF, with the same geometry; sign-off's frozen check counts
+       ``nets_rerouted`` 227 on run 51, where the project's wire comparison
+       finds 4 changed nets and one new net.
+     - low
+     - Open. The masks are those of the base on every untouched net, and
+       the frozen check passes, but the count does not say which nets
+       changed.
+     - run 51

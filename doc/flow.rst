@@ -207,6 +207,24 @@ times was 41.4 um. The check writes the worst 20 ratios to
 moves one leaf buffer of a copy of ``4_cts.odb`` by 100 um, routes it and must
 see the check fail on that net.
 
+A route within those bounds can still take far longer to drive than CTS
+estimated. Around pipe 0's window SRAMs the global router joined branch
+nets of the window's w_clk and y_clk trees, 130 to 160 um long, in serial
+runs, and one net's wire delay at FF went from 34 ps on the estimate to
+83 ps; the window's registers came 34 ps later than after CTS, against
+17 ps for the rest of the die, and about 250 of the 610 hold buffers that
+global routing added sat between the window's trees (run 42). At the end of
+CTS, ``flow/hooks/clock_split.tcl`` records on each clock net between tree
+cells the estimated wire delay to each load at FF. After the clock-route
+check, a net whose routed wire delay runs more than 15 ps over its record to
+any load, with some loads within it, has the loads more than 10 ps over
+moved onto a new BUFx16f at their centroid (``insert_buffer``), and the
+incremental global route joins the new nets before the repair. On run 42's
+CTS database it split 7 nets, five of pipe 0's window and two of pipe 1's;
+the worst routed wire delay of a split net fell to 13.8 ps, the gated
+registers' spread at FF after global routing from 105.5 to 80.9 ps, and the
+hold buffers at global route from 2,082 to 1,831 (run 50).
+
 The stage sets the platform's ``DONT_USE_CELLS`` again, which bars the HB
 hold buffers, so the hook releases them before its timing repair as the
 clock-tree stage does. Barred, the repair of run 40 used 1,202 BUFx2 for 709
@@ -271,7 +289,9 @@ the order below.
    the setup target go back to SLVT, three rounds at most. Drivers of nets
    that this takes over the slew limit go back to SLVT as well. The flow's
    repairs and steps 2 and 3 had left 11,065 SLVT cells on run 42's base,
-   against release 1.2's 10,089, and the step left 1,289 (run 42).
+   against release 1.2's 10,089, and the step left 1,289 (run 42). On the
+   release base it moved 9,763 cells to LVT and 187 of them back, and
+   1,168 SLVT cells remain (runs 52 and 53).
 
 Every flavour swap is made with the incremental global route closed. Made
 with it open, closing it dropped the wires of every net on a swapped cell,
@@ -289,7 +309,12 @@ swaps made under the open route and 505 without. 487 of the 505 also change
 when the routed database goes through the detailed router with no edit at
 all: the router finds 631 spacing violations on M1 and M2, each beside a
 clock net, and from its fourth pass reroutes those clock nets and their
-neighbours. make signoff records the count's verdict, and ``make
+neighbours. Those are the clock nets with CTS's non-default rules, and since
+``eaffe56`` the session takes the rule off every net outside its reroute
+list for the route and puts it back after it (``flow/eco/route_rules.tcl``,
+section 7.5). The ECO of the release builds adds no cell and keeps every
+wire, so this part of the session has not run on a release base since.
+make signoff records the count's verdict, and ``make
 report-eco-wires-bad`` moves one net outside the lists by one track and must
 see the count fail. The setup and hold swaps share one path walk, and the
 ECO and ``flow/hooks/post_cts.tcl`` share one search for port registers
@@ -572,8 +597,9 @@ a group centroid, and ``make check-spare-grid`` passed on the signed-off
 database, as did equivalence and gate-level simulation. In run 42 the 40
 groups of 26 held 1,120 cells (1,040 spare cells, 1.63% of the 63,690 cells
 that ``make check-spare-grid`` counts), and every standard cell lay within
-19.94 um of a group centroid. The groups are drawn in
-``runs/run42_units.png``.
+19.94 um of a group centroid; in the release run 53, 1,040 spare cells were
+1.64% of 63,436, with the same reach. The groups are drawn in
+``runs/run52_units.png``.
 
 7.5 Metal-only changes
 ----------------------
@@ -601,7 +627,12 @@ the changed RTL would make every base stage rerun. The session lifts the
 dont_touch mark of each used spare and tie net for the edit and sets it
 again, stops when any cell was added, removed, moved or resized, removes the
 wires of every changed net, closes the incremental global route and runs the
-detailed router on M2 to M6. Pins without an access point (DRT-1231) lose
+detailed router on M2 to M6. For the route, the non-default rule that CTS
+gave 224 clock nets is taken off every net that the patch leaves alone and
+put back after it (``flow/eco/route_rules.tcl``): with the rules on, a
+router that reads the routed database finds Metal Spacing between those
+nets and the rails on M1 and M2 and reroutes them, which stopped run 47.
+The ECO's route does the same. Pins without an access point (DRT-1231) lose
 their nets' wires and are routed again, three attempts at most. The stage
 fails when the router leaves a violation. The result goes through the flow's
 final report and GDS merge as the variant ``metal``.
@@ -624,5 +655,19 @@ RTL patch that ANDs ``ack_in_ready`` with ``ack_in_valid`` at the port, and a
 script that writes its patch for a given base. On a copy of run 42's build
 (run 47) the session connected the spare AND2 and moved the port buffer's
 pin, but the detailed router stopped at 1,023 violations, nearly all Metal
-Spacing between clock nets and VDD on M1 and M2, so the stage failed. The
-same patch had routed clean on run 43's database.
+Spacing between clock nets and VDD on M1 and M2, so the stage failed. With
+the rules taken off for the route (run 51, same copy, four threads), the
+router's first attempt met one pin without access, and the second ended
+clean after three passes (37, 7 and 0 violations). Four nets changed wires
+and one net is new; no clock net changed (``scripts/eco_wire_changes.tcl``
+against the base). ``signoff run signoff/lira_oct_metal.toml`` passed 21
+checks, among them ``frozen`` (9 of 9: base layers, placement, clock tree,
+ports, pins, pin order, outline, V6, M7), ``equiv`` against the changed
+RTL, ``rtl``, ``drc``, ``lvs`` and ``routing``. It failed ``bench`` and the
+checks that run the bench's workload (``gatesim``, ``coverage``,
+``mutants``, ``power``, ``ir``), because the locked bench expects
+``ack_in_ready`` high after reset, and ``slack``, because the change makes
+a combinational path from ``ack_in_valid`` to ``ack_in_ready`` that misses
+the output budget by 337 ps at SS; ``rebuilt``, ``goals`` and ``record``
+failed for want of views and figures in the copy. The case exercises the
+stage; it is not a change that the bench accepts.

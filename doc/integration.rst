@@ -145,23 +145,26 @@ derate. Each model says so in its header.
 
 The clock insertion delay that the models carry, from the clock pin to its
 sinks (``min_clock_tree_path`` and ``max_clock_tree_path``, rise), is given in
-the following table for release 1.3's views, made from run 42's ECO
+the following table for release 1.3's views, made from run 52's ECO
 database, with release 1.2's views (run 22) in parentheses.
 
 ======  ===============================  =============================
 Corner  ``clk_core`` (ps)                ``clk_ring`` (ps)
 ======  ===============================  =============================
-SS      183 to 367 (219 to 388)          128 to 149 (128 to 150)
-TT      155 to 299 (173 to 305)          99 to 111 (98 to 111)
-FF      139 to 261 (146 to 259)          82 to 90 (81 to 91)
+SS      182 to 373 (219 to 388)          128 to 150 (128 to 150)
+TT      154 to 291 (173 to 305)          99 to 112 (98 to 111)
+FF      138 to 245 (146 to 259)          82 to 91 (81 to 91)
 ======  ===============================  =============================
 
-The ``clk_core`` minimum fell by 7 to 36 ps, and the maximum fell by 21 ps at
-SS and moved by 6 ps at most at TT and FF. Release 1.3 clocks the SRAMs ahead
-of their launching registers and
-shortens the delay string in front of the register tree; which sinks set the
-views' minimum was not traced. A top that balances its clock to the views
-must use release 1.3's figures for hold into the block.
+The ``clk_core`` minimum fell by 8 to 37 ps and the maximum by 14 to 15 ps.
+Release 1.3 clocks the SRAMs ahead of their launching registers, shortens
+the delay string in front of the register tree, and splits the clock nets of
+the window trees that the global router made slow; which sinks set the
+views' minimum was not traced. Against the views of run 42, which the first
+build of release 1.3 committed, the ``clk_core`` maximum moved from 367 to
+373 ps at SS, 299 to 291 ps at TT and 261 to 245 ps at FF. A top that
+balances its clock to the views must use these figures for hold into the
+block.
 
 2.4 Comparison with release 1.0
 --------------------------------

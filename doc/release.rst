@@ -12,18 +12,23 @@ Release 1.3 is a new base of the block. It keeps release 1.0's pins, pin
 order, outline, abstract, M7 obstructions and feed points, so the NIC's top
 does not change, and it builds release 1.2's function from the RTL: the
 error-counter clear, its bench and its model are folded into ``rtl/``,
-``tb/`` and ``model/``. It is the block of commit ``3969c9d`` and is signed
-off by run 45, ``make signoff`` in a fresh clone of that commit with an
+``tb/`` and ``model/``. It is the block of commit ``203dfcc`` and is signed
+off by run 53, ``make signoff`` in a fresh clone of that commit with an
 empty build folder (section 1.6).
 
 The base recovers what the clock and hold work of release 1.1 left behind.
 The SRAMs are clocked ahead of the registers that launch into them, the
 delay string in front of the register tree is shortened, the chains are
 ordered by clock arrival, the hold repair after global routing uses the HB
-cells, and the ECO moves SLVT cells with setup to spare back to LVT. The
-flow checks each clock net's global route against the length that CTS
-estimated before it repairs hold, and the ECO makes its flavour swaps with
-the incremental route closed.
+cells, and the ECO moves SLVT cells with setup to spare back to LVT. After
+the global route, the flow checks each clock net's length against CTS's
+estimate and splits the nets whose routed wire delay runs far over the
+estimate, before it repairs hold. The ECO and the metal-only stage take the
+clock nets' non-default rules off the nets they leave alone for their
+routes, so a one-gate metal-only change routes clean on this base.
+
+The block of ``3969c9d`` (run 45), without the split, was the first build
+of this release. Its clean ``make signoff`` is run 49, at ``30c1efc``.
 
 1.2 Changes
 -----------
@@ -42,103 +47,119 @@ chains ordered by clock arrival in runs of      scan-link hold buffers after CTS
 eight leaf groups
 HB cells released for the hold repair at        1,202 BUFx2 became 756 HB4xp67 for the same 709        40, 41
 global route                                    endpoints
-clock-route check before the repair at          1,143 clock nets within 2.0 times and 60 um; a leaf    42, 45
+clock-route check before the repair at          1,143 clock nets within 2.0 times and 60 um; a leaf    42, 53
 global route                                    moved 100 um fails it
+clock nets split at global route where the      7 nets of the window trees split; hold buffers added   50, 52
+routed wire delay runs over 15 ps past the      at global route 610 to 359, all 2,082 to 1,831
+estimate
 ECO swaps with the route closed, lists and      nets changed away from the edits 1,032 to 505 on       43
 count of changed wires                          run 23's base; 442 on run 40's
+clock nets' non-default rules off untouched     one-gate metal-only change on run 42's base routed     51
+nets for the ECO and metal-only routes          clean; no clock net changed
 ECO setup swaps again after its hold swaps      setup at SS +12.9 ps became +21.0 ps                   40, 43
 SLVT recovery in the ECO                        SLVT cells 11,065 to 1,289                             42
 spare groups of 26 cells                        1,040 spares, a third NOR2 and a second AND2, OR2,     42
                                                 AOI21 and OAI21 in every group
 stage hashes with relative paths                a second checkout reruns no stage                      46
-generic metal-only stage                        a patch on the base of ``make eco``; on a copy of      47
-                                                run 42's build the one-gate change did not route
+generic metal-only stage                        a patch on the base of ``make eco``                    47, 51
 ==============================================  =====================================================  ========
 
 1.3 Targets
 -----------
 
 The targets of release 1.3 are listed against release 1.2 in the following
-table. The 1.3 figures are from run 45 and its sign-off unless a run is
+table. The 1.3 figures are from run 53 and its sign-off unless a run is
 named, the 1.2 figures from run 23.
 
 ==========================================  =====================  ================  ==========================
 Figure                                      Target                 Release 1.2       Release 1.3
 ==========================================  =====================  ================  ==========================
 sign-off verdict                            PASS                   PASS, 31 checks   PASS, 30 checks
-setup at SS, func                           at least +20 ps        +22.9 ps          +21.0 ps
-hold at FF (SS, TT), func and shift         at least +5 ps         +7.0 ps           +8.2 ps (+20.7, +15.2)
-hold buffers                                at most 2,000          4,030             2,082 (run 42), missed
-hold buffers on SRAM inputs                 at most 400            2,053             357 (run 42)
-port-register clock spread                  at most 62.5 ps        50.9 ps           51.4 ps
+setup at SS, func                           at least +20 ps        +22.9 ps          +22.4 ps
+hold at FF (SS, TT), func and shift         at least +5 ps         +7.0 ps           +7.9 ps (+21.8, +16.3)
+hold buffers                                at most 2,000          4,030             1,831 (run 52)
+hold buffers on SRAM inputs                 at most 400            2,053             358 (run 52)
+port-register clock spread                  at most 62.5 ps        50.9 ps           59.0 ps
 clock-pin slew at TT                        at most 60 ps          52.1 ps           39.5 ps
-standard-cell area                          lower                  9,376 um2         9,168 um2
-placed cells without spares                 lower                  66,449            64,173
+standard-cell area                          lower                  9,376 um2         9,144 um2
+placed cells without spares                 lower                  66,449            63,919
 power at TT (sign-off workload)             lower                  137.0 mW          136.6 mW
-standard cells' share of the power          given                  13.8 mW           13.4 mW (9.8%)
-SLVT cells                                  at most 10,089         10,089 (14.98%)   1,289 (1.97%)
-slew at SS                                  at most 320 ps         286.8 ps          312.2 ps
+standard cells' share of the power          given                  13.8 mW           13.4 mW (9.8%), see below
+SLVT cells                                  at most 10,089         10,089 (14.98%)   1,168 (1.80%)
+slew at SS                                  at most 320 ps         286.8 ps          303.2 ps (FF 276.1 ps)
 IR drop VDD / VSS                           at most 3%             2.48% / 2.78%     2.47% / 2.78%
-spare cells                                 at least 1%, 25 um     840, 19.97 um     1,040 (1.63%), 19.94 um
+spare cells                                 at least 1%, 25 um     840, 19.97 um     1,040 (1.64%), 19.94 um
 pins, outline, abstract, feed points        as release 1.0         equal             equal (400 pins, 534)
 two-copy integration check                  pass                   pass              pass
 committed views rebuilt                     equal                  4 of 4            4 of 4
 bench ack and op per 1,000 cycles, latency  666, 999, 8            666, 999, 8       666, 999, 8
 coverage lines / branches                   given                  843 / 374         845 of 847 / 376 of 379
 mutants, default draw all / control         given, verdicts        30 / 19 (run 28)  30 of 30 / 19 of 20
-CI                                          about 20 min           1,081 s (idle)    1,053 s beside run 45
+CI                                          about 20 min           1,081 s (idle)    849 s beside run 53
 ==========================================  =====================  ================  ==========================
 
 The one default-draw survivor is mutant 104, allowed by the specification
 (Verification Plan, section 4.3). The standard cells' share is the total
-less the 123.2 mW that the SRAM views give.
+less the 123.2 mW that the SRAM views gave in the power analysis of run 45;
+the macros' power was not taken apart again for run 53, whose workload and
+SRAM views are run 45's. The port-register spread rose
+from run 45's 51.4 ps: the latest port register, ``w_bitmap[168]`` of pipe
+0's window, arrives 59.0 ps after the mean at SS, 3.5 ps inside the limit.
 
 1.4 Hold buffers and the clock tree
 -----------------------------------
 
 The hold buffers by endpoint class are listed against release 1.1's run 13,
-which release 1.2 kept, in the following table (``make
-report-hold-buffers``, FF).
+which release 1.2 kept, and against the first build of this release (run
+42), in the following table (``make report-hold-buffers``, FF).
 
-=============  ==================  ==============  ================  ===========
-Endpoint       Run 13, final       Run 42, CTS     Run 42, global    Run 42,
-                                                   route             final
-=============  ==================  ==============  ================  ===========
-scan input     536                 383             467               467
-macro input    2,053               289             357               357
-functional D   1,436               796             1,254             1,254
-reset          5                   4               4                 4
-total          4,030               1,472           2,082             2,082
-=============  ==================  ==============  ================  ===========
+=============  ==============  ==============  ===========  ==============  ===========
+Endpoint       Run 13, final   Run 52, CTS     Run 42,      Run 52, global  Run 52,
+                                               final        route           final
+=============  ==============  ==============  ===========  ==============  ===========
+scan input     536             383             467          443             443
+macro input    2,053           289             357          358             358
+functional D   1,436           796             1,254        1,026           1,026
+reset          5               4               4            4               4
+total          4,030           1,472           2,082        1,831           1,831
+=============  ==============  ==============  ===========  ==============  ===========
 
-By clock relation, 1,201 of run 42's final buffers sit between different
-clock gates (run 13: 1,596) and 354 between ungated and gated registers
-(157). Global routing adds most of them: the gated trees spread more when
-routed than the placement estimate shows, and the flow then repairs paths
-between clock gates whose skew it did not see at CTS.
+Run 52's CTS stage gave run 42's hold-buffer classes; its hook adds only the
+record that the split reads.
+By clock relation, 972 of run 52's final buffers sit between different
+clock gates (run 42: 1,201; run 13: 1,596) and 345 between ungated and
+gated registers (354; 157). In run 42, about 250 of the 610 buffers that
+global routing added sat between pipe 0's window trees, whose branch nets
+the router had made 30 to 50 ps slower than CTS's estimate; the split at
+global route took 7 such nets, and global routing added 359 (runs 50 and
+52, Lira-OCT runs 49 to 54, sections 2 and 3).
 
-The clock arrivals as built are listed in the following table for run 42's
+The clock arrivals as built are listed in the following table for run 52's
 ECO database on its extracted SPEF (``scripts/report_clock_tree.tcl``, mean
 and range of the rising arrival at the clock pins, with the derates).
 
 ======  ==================  ==================  ==================  ==================
 Corner  SRAMs (ps)          Clock gates (ps)    Gated registers     Ungated registers
 ======  ==================  ==================  ==================  ==================
-SS      345 (316 to 375)    321 (248 to 365)    429 (376 to 498)    409 (388 to 473)
-FF      210 (198 to 223)    193 (139 to 224)    255 (222 to 319)    241 (224 to 285)
+SS      344 (315 to 375)    320 (248 to 362)    430 (390 to 505)    409 (389 to 472)
+FF      209 (198 to 224)    192 (138 to 221)    254 (227 to 301)    242 (224 to 285)
 ======  ==================  ==================  ==================  ==================
 
-Every SRAM is clocked 21 to 66 ps at FF (44 to 106 ps at SS) before the mean clock of the registers that
-launch into it. The insertion delay that the views carry, from each clock
-pin to its sinks, is given with release 1.2's in the Lira-OCT Integration
-Notes, section 2.3.
+Every SRAM is clocked 22 to 54 ps at FF (45 to 106 ps at SS) before the
+mean clock of the registers that launch into it. The gated registers spread
+over 74.0 ps at FF against 97.0 ps in run 42. The insertion delay that the
+views carry, from each clock pin to its sinks, is given with release 1.2's
+in the Lira-OCT Integration Notes, section 2.3.
 
 The ECO's wire changes on run 40's database (run 43) are classed in the
-following table. The clock and other nets come from the detailed router's
-repair of clock-net spacing on M1 and M2, which a routed database shows
-even with no edit (631 violations in the router's first pass on run 23's
-base). ``make report-eco-wires`` records this count, and its verdict stays
-FAIL.
+following table. The clock nets are the 224 with CTS's non-default rules,
+and the other nets their neighbours, which the detailed router rerouted
+when it read the routed database with those rules on (631 violations in
+its first pass on run 23's base; on run 42's, 386 at 70% of the die with the
+rules on and none with them off). The ECO now routes with the rules off the nets outside its lists, but
+the release ECOs of runs 42, 49, 52 and 53 added no cell and kept every
+wire, so that route has not run on a release base; ``make
+report-eco-wires`` passed with no net changed.
 
 =========  ====
 Class      Nets
@@ -159,59 +180,53 @@ closed by this release except those listed here again.
 ======================================  ==================================================
 Item                                    Figure and cause
 ======================================  ==================================================
-hold buffers                            2,082 against the 2,000 aimed at; global routing
-                                        adds 610 on paths between clock gates (section
-                                        1.4). A trim of the gated domains by cell
-                                        flavour after global routing, tried on run 40's
-                                        database, moved the spread of the domain means
-                                        from 34 to 31 ps and was not kept
-reroutes away from the change           442 nets for one hold buffer (section 1.4)
-slew at FF                              319.1 ps against 320 ps on one net of pipe 0's
-                                        window, which has no margin left
+ECO reroutes with the rules off         not run on a release base; the 442 nets of run 43
+                                        were counted before the change (section 1.4)
+metal-only change counted by sign-off   the frozen check counts 227 rerouted nets for
+                                        run 51's change, where the wire comparison finds
+                                        4 changed and 1 new: the router marked 119 of the
+                                        untouched clock nets' segments TAPER with the same
+                                        geometry (Design Review, section 7, R20)
+port-register spread                    59.0 ps of 62.5 ps, 3.5 ps of margin left
 mutant survivors                        as in section 2.4; the bench is the locked one
 shift mode                              not simulated; the ``test_mode`` arm of the reset
                                         synchronizer is not covered
 SRAM views                              typical-only fakeram and fakeregfile models; the
                                         macros are 123.2 mW of the power
 integration check                       abstracts only, no DRC or LVS on the test top
-clean make signoff                      run 45's make target exited with status 2 on the
-                                        ECO-wire failing case, fixed in ``b14619f``
-                                        (section 1.6); a whole run at that commit is
-                                        still to be made
-metal-only path on this base            the one-gate change of run 47 stopped with 1,023
-                                        router violations, Metal Spacing between clock
-                                        nets and VDD on M1 and M2, which the ECO's own
-                                        route clears by rerouting clock nets; a metal-only
-                                        change on this base is not shown to route
 repeated code                           ``eco/metal_eco.tcl`` repeats about 12 lines of
-                                        the ECO's route retry, and
+                                        the ECO's route retry;
                                         ``flow/hooks/post_cts.tcl`` and
                                         ``scripts/report_clock_tree.tcl`` each collect
-                                        the registers that launch into an SRAM (6 lines)
+                                        the registers that launch into an SRAM (6 lines);
+                                        ``flow/hooks/clock_split.tcl`` and
+                                        ``flow/hooks/post_cts.tcl`` each find the clock
+                                        nets driven by a buffer (12 lines)
 ======================================  ==================================================
 
 1.6 Rebuild
 -----------
 
-Run 45 was ``make signoff`` in a fresh clone of ``3969c9d`` with an empty
-build folder, at the Makefile's 10 threads. It took 5,394 s (1 h 30 min).
-Sign-off gave ``SIGNOFF PASS lira_oct: 30 passed; not applicable: frozen,
-antenna, levels, faults``: the committed views equalled the ones just built
-(4 of 4) and the figures lay within 2% of ``runs/signoff.csv`` (21 of 21),
-which run 42 recorded. The floorplan check, all nine own checks, the
-failing cases of the floorplan, clock-route and metal-only checks, the
-views' failing cases, ``signoff run --early`` and the two-copy check with its
-failing placements passed, and the ECO-wire count passed with no net
-changed, since the release ECO added no cell.
+Run 53 was ``make signoff`` in a fresh clone of ``203dfcc`` with an empty
+build folder, at the Makefile's 10 threads. It took 4,893 s (1 h 22 min),
+and the make target exited with status 0. Sign-off gave ``SIGNOFF PASS
+lira_oct: 30 passed; not applicable: frozen, antenna, levels, faults``: the
+committed views equalled the ones just built (4 of 4), and the figures lay
+within 2% of ``runs/signoff.csv`` (21 of 21), which run 52 recorded; every
+figure equalled run 52's. The floorplan check, all nine own checks, the
+failing cases of the floorplan, clock-route, metal-only and ECO-wire
+checks, the views' failing cases, ``signoff run --early`` and the two-copy
+check with its failing placements passed. The ECO added no cell, and the
+ECO-wire count passed with no net changed. CI (``.ci/run`` in a fresh clone
+with an empty HOME and ``NUM_CORES=4``) passed in 849 s at ``203dfcc``
+beside run 53 (run 54).
 
-The make target exited with status 2. ``make report-eco-wires-bad`` stopped
-with ``Wrong number of arguments: odb::dbWireDecoder_getRect``, because the
-first net that it took had a patch rectangle, which its Tcl cannot decode.
-``b14619f`` makes the case pass over such wires, and on run 42's database,
-which run 45 rebuilt, it moved one net a track and the count failed as it
-must. A whole ``make signoff`` at that commit was not run in this release's
-work. CI (``.ci/run`` in a fresh clone with an empty HOME and
-``NUM_CORES=4``) passed in 1,053 s at ``3969c9d`` beside run 45 (run 48).
+Run 49, ``make signoff`` in a fresh clone of ``30c1efc`` (the block of
+``3969c9d``, without the split), took 5,334 s, exited with status 0, and
+gave ``SIGNOFF PASS lira_oct: 30 passed; not applicable: frozen, antenna,
+levels, faults`` with run 45's figures. Run 45 at ``3969c9d`` had passed
+sign-off too, but its make target exited with status 2 on the ECO-wire
+failing case, fixed in ``b14619f``.
 
 2. Release 1.2
 ==============

@@ -440,7 +440,7 @@ failing on the mutant or fault of its last column and passing without it.
 -------------------
 
 Release 1.3 runs the locked bench on the folded sources. Its sign-off
-(run 45) gave the bench figures, coverage and default draw of this
+(run 53, as run 45 before it) gave the bench figures, coverage and default draw of this
 section: 666, 999 and 8, 845 of 847 lines and 376 of 379 branches, 30 of 30
 mutants and 19 of 20 in control with mutant 104 surviving, whose verdict is
 in section 4.3.
