@@ -782,8 +782,8 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
        they leave alone for the route and put it back after it
        (``flow/eco/route_rules.tcl``). Run 51: the one-gate change routed
        clean after two attempts, and 4 nets changed wires, with one new
-       net and no clock net.
-     - runs 47 and 51, probes of run 42's ``5_2_route.odb``
+       net and no clock net; run 55 did the same on the release base.
+     - runs 47, 51 and 55, probes of run 42's ``5_2_route.odb``
    * - R18
      - Around pipe 0's window SRAMs the global router joined branch nets of
        the window's w_clk and y_clk trees, 130 to 160 um long, in long
@@ -818,10 +818,10 @@ hold buffers are counted at CTS by ``make report-hold-buffers``.
      - With the rules taken off for the route, the router wrote 119 of the
        untouched clock nets back with their segments marked TAPER in the
        DEF, with the same geometry; sign-off's frozen check counts
-       ``nets_rerouted`` 227 on run 51, where the project's wire comparison
-       finds 4 changed nets and one new net.
+       ``nets_rerouted`` 227 on runs 51 and 55, where the project's wire
+       comparison finds 4 changed nets and one new net.
      - low
      - Open. The masks are those of the base on every untouched net, and
        the frozen check passes, but the count does not say which nets
        changed.
-     - run 51
+     - runs 51 and 55

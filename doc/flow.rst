@@ -670,4 +670,8 @@ checks that run the bench's workload (``gatesim``, ``coverage``,
 a combinational path from ``ack_in_valid`` to ``ack_in_ready`` that misses
 the output budget by 337 ps at SS; ``rebuilt``, ``goals`` and ``record``
 failed for want of views and figures in the copy. The case exercises the
-stage; it is not a change that the bench accepts.
+stage; it is not a change that the bench accepts. On a copy of the release
+base (run 55) the case routed clean on the second attempt as well, changed
+the wires of 4 nets and no clock net, and passed sign-off's ``frozen``,
+``equiv``, ``routing``, ``drc``, ``lvs`` and ``macros`` checks, the only
+ones run.

@@ -25,7 +25,7 @@ the global route, the flow checks each clock net's length against CTS's
 estimate and splits the nets whose routed wire delay runs far over the
 estimate, before it repairs hold. The ECO and the metal-only stage take the
 clock nets' non-default rules off the nets they leave alone for their
-routes, so a one-gate metal-only change routes clean on this base.
+routes, so a one-gate metal-only change routes clean on this base (run 55).
 
 The block of ``3969c9d`` (run 45), without the split, was the first build
 of this release. Its clean ``make signoff`` is run 49, at ``30c1efc``.
@@ -54,14 +54,14 @@ routed wire delay runs over 15 ps past the      at global route 610 to 359, all 
 estimate
 ECO swaps with the route closed, lists and      nets changed away from the edits 1,032 to 505 on       43
 count of changed wires                          run 23's base; 442 on run 40's
-clock nets' non-default rules off untouched     one-gate metal-only change on run 42's base routed     51
-nets for the ECO and metal-only routes          clean; no clock net changed
+clock nets' non-default rules off untouched     one-gate metal-only change routed clean on run 42's    51, 55
+nets for the ECO and metal-only routes          base and on the release base; no clock net changed
 ECO setup swaps again after its hold swaps      setup at SS +12.9 ps became +21.0 ps                   40, 43
 SLVT recovery in the ECO                        SLVT cells 11,065 to 1,289                             42
 spare groups of 26 cells                        1,040 spares, a third NOR2 and a second AND2, OR2,     42
                                                 AOI21 and OAI21 in every group
 stage hashes with relative paths                a second checkout reruns no stage                      46
-generic metal-only stage                        a patch on the base of ``make eco``                    47, 51
+generic metal-only stage                        a patch on the base of ``make eco``                    47, 51, 55
 ==============================================  =====================================================  ========
 
 1.3 Targets
@@ -183,16 +183,17 @@ Item                                    Figure and cause
 ECO reroutes with the rules off         not run on a release base; the 442 nets of run 43
                                         were counted before the change (section 1.4)
 metal-only change counted by sign-off   the frozen check counts 227 rerouted nets for
-                                        run 51's change, where the wire comparison finds
-                                        4 changed and 1 new: the router marked 119 of the
-                                        untouched clock nets' segments TAPER with the same
-                                        geometry (Design Review, section 7, R20)
+                                        runs 51 and 55, where the wire comparison finds
+                                        4 changed and 1 new; in run 51 the router marked
+                                        the segments of 119 untouched clock nets TAPER,
+                                        with the same geometry (Design Review, section 7,
+                                        R20)
 port-register spread                    59.0 ps of 62.5 ps, 3.5 ps of margin left
 mutant survivors                        as in section 2.4; the bench is the locked one
 shift mode                              not simulated; the ``test_mode`` arm of the reset
                                         synchronizer is not covered
 SRAM views                              typical-only fakeram and fakeregfile models; the
-                                        macros are 123.2 mW of the power
+                                        macros gave 123.2 mW of run 45's power
 integration check                       abstracts only, no DRC or LVS on the test top
 repeated code                           ``eco/metal_eco.tcl`` repeats about 12 lines of
                                         the ECO's route retry;

@@ -66,6 +66,7 @@ Run  Commit     Stage reached            WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 52   eaffe56    make eco, views, record  +22.4 S   0 S        +7.9 S     0         0      17,090
 53   203dfcc    make signoff             +22.4 S   0 S        +7.9 S     0         0      17,090
 54   203dfcc    CI, fresh clone          --        --         --         --        --     --
+55   022dc68    metal-only case on 52    --        --         --         --        0      --
 ===  =========  =======================  ========  =========  =========  ========  =====  ==========
 
 P is at placement with ideal clocks, T after the clock tree before repair,
@@ -102,13 +103,14 @@ again for the SLVT recovery, run 43 the new ECO on run 40's database, runs
 build folder and run 47 a metal-only change on a copy of it. Runs 32 to 39
 and 41 ran the hooks as they stood in the working tree, with the settings
 that the record gives; ``96e44db`` and ``4627b42`` hold their final form.
-Runs 49 to 54 are recorded in ``run49_release_1_3.rst``: run 49 is the
+Runs 49 to 55 are recorded in ``run49_release_1_3.rst``: run 49 is the
 clean ``make signoff`` of the first base, run 50 the global-route stage with
 the clock-net split on a copy of run 42's CTS database (the hook as
 ``314acb1`` commits it, its record written onto the copy), run 51 the
 one-gate metal-only case on a copy of run 42's build with the routing rules
 taken off, run 52 the base whose views and sign-off record ``203dfcc``
-holds, run 53 the release run and run 54 CI.
+holds, run 53 the release run, run 54 CI and run 55 the metal-only case on
+a copy of run 52's build.
 The sign-off figures of run 07 are in ``runs/signoff.csv``; run 05's
 sign-off ran on the database before its ECO.
 Area is standard cells plus the 7,946 um2 of macros (run 01: the flow's design area).
@@ -128,8 +130,8 @@ File                        Generator
 ``run52_clock_tree.txt``    ``scripts/report_clock_tree.tcl`` on the same database and its SPEF,
                             SS, TT and FF, the per-SRAM tables left out
 ``run52_hold_buffers.rst``  ``make report-hold-buffers`` on the same database
-``run51_change.png``        ``scripts/layout_picture.py change`` on run 42's ``eco/6_final.odb``,
-                            run 51's ``metal/6_final.odb`` and its ``patch.tcl``
+``run55_change.png``        ``scripts/layout_picture.py change`` on run 52's ``eco/6_final.odb``,
+                            run 55's ``metal/6_final.odb`` and its ``patch.tcl``
 ``run42_units.png``         ``scripts/layout_picture.py units`` on run 42's ECO ``6_final.odb``
 ``run42_clock.png``         ``scripts/layout_picture.py clock --width 1800`` on the same database
 ``run42_clock_tree.txt``    ``scripts/report_clock_tree.tcl`` on the same database and its SPEF,

@@ -1,5 +1,5 @@
 ====================================================================
-Runs 49 to 54: the clock-net split, the metal-only route and release
+Runs 49 to 55: the clock-net split, the metal-only route and release
 ====================================================================
 
 1. Clean make signoff of the first base
@@ -161,10 +161,24 @@ passed with no net changed, and ``make report-eco-wires-bad`` saw its moved
 net fail the count. Run 54 was ``.ci/run`` in a fresh clone of ``203dfcc``
 with an empty HOME, beside run 53: rc 0 in 849 s.
 
+Run 55 made the one-gate case of section 4 on a copy of run 52's build, the
+release base, at eight threads, in a clone of ``022dc68`` with the case's
+RTL patch applied. ``make metal-synth`` took 134 s, the generator took the
+same spare, and ``make metal-eco`` took the rule off 224 nets; the first
+route attempt met one pin without access and the second ended clean after
+three passes (46, 1 and 0 violations). ``scripts/eco_wire_changes.tcl``
+against the base found 4 nets with changed wires and one new net, and no
+clock net. ``signoff run signoff/lira_oct_metal.toml --only
+frozen,equiv,routing,drc,lvs,macros`` passed all six (frozen 9 of 9, with
+``nets_rerouted`` 227 as in run 51) and ended ``SIGNOFF PARTIAL``, since
+the other checks were left out; run 51 had shown which of them the case
+fails and why. The change is drawn in ``run55_change.png``.
+
 6. Not checked
 ==============
 
-The probes of section 2 and 4 and run 50 ran no sign-off. Run 50's figures
+The probes of sections 2 and 4 and run 50 ran no sign-off, and run 55 ran
+six checks of sign-off only. Run 50's figures
 are the flow's own, on the global-route estimate. Which loads of a split
 net set the views' insertion delay was not traced, and the split was not
 tried on any base but run 42's placement.

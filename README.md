@@ -28,7 +28,9 @@ buffers came to 1,831 against the 2,000 aimed at.
 
 The ECO and the metal-only stage route with the clock nets' non-default
 rules taken off the nets that they leave alone, and the one-gate metal-only
-case routed clean on a copy of the first build's base (run 51). The first
+case routed clean on a copy of the first build's base (run 51) and on a copy
+of the release base, where sign-off's frozen, equivalence, routing, DRC,
+LVS and macro checks passed (run 55). The first
 build of the release, commit `3969c9d` without the split, is signed off by
 run 49, a clean `make signoff` of `30c1efc`. Later commits change
 documents and run records only.
@@ -43,10 +45,10 @@ Open items:
 - The ECO's route with the rules off has not run on a release base, since
   the release ECOs add no cell; the 442 nets that run 43 changed away from
   one hold buffer were counted before the change.
-- Sign-off's frozen check counts 227 rerouted nets for run 51's metal-only
-  case, where the project's wire comparison finds 4 changed nets and one
-  new one: the router marked the segments of 119 untouched clock nets
-  TAPER, with the same geometry. The case itself fails the locked bench and
+- Sign-off's frozen check counts 227 rerouted nets for the metal-only case
+  (runs 51 and 55), where the project's wire comparison finds 4 changed
+  nets and one new one: in run 51 the router marked the segments of 119
+  untouched clock nets TAPER in the DEF, with the same geometry. The case itself fails the locked bench and
   an output budget, as a change of the port's behaviour must, so it shows
   the stage and is no releasable change.
 - The port-register clock spread is 59.0 ps of the 62.5 ps allowed, 7.6 ps
@@ -143,9 +145,9 @@ another path that shares the build folder reruns nothing (run 46).
 `make metal-eco METAL_PATCH=FILE` wires a metal-only change onto the spare
 cells of the base, and `signoff run signoff/lira_oct_metal.toml` signs it off
 against the changed RTL with the base as the frozen check's start
-(Implementation Flow, section 7.5). On a copy of run 42's build the
+(Implementation Flow, section 7.5). On a copy of the release build the
 one-gate case of `tests/cases/metal_eco` routed clean and passed the frozen,
-equivalence, DRC and LVS checks (run 51).
+equivalence, routing, DRC, LVS and macro checks (run 55).
 
 ## Views
 
