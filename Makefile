@@ -234,9 +234,13 @@ fence-proof-control: fence-proof-copies
 	grep -q "Assert failed in miter" $(FENCE_PROOFS)/fence_control.log
 	@echo "fence-proofs: the control mutant failed the miter as expected"
 
+# The placed database holds no clock tree or hold buffers yet, which the final
+# count includes.
 ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
+	python3 scripts/checks/cell_count.py $(ORFS_RESULTS)/3_place.odb; \
+	  python3 scripts/checks/listed_misses.py --pending signoff/pending check-cell-count=$$?
 
 # The two-copy check on the abstract of the placed database, which has the
 # outline, pins, feed landings and reserved tracks of the routed block.

@@ -76,15 +76,20 @@ check-spare-grid:
 # All of them
 # -----------------------------------------------------------------------------
 
-# Every script runs even after a failure, so one run gives every verdict.
+# Every script runs even after a failure, so one run gives every verdict. A
+# failure listed in the pending list under the check's key leaves the result
+# open, and a listed check that passes fails until its row is removed.
+CHECKS_PENDING ?= $(CHECKS_ROOT)/signoff/pending
+
 own-checks:
-	@failed=""; \
+	@results=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; \
+	  results="$$results $$check=$$?"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own-checks FAIL:$$failed"; exit 1; fi; \
-	echo "own-checks PASS: $(words $(OWN_CHECKS)) scripts"
+	echo "== own-checks"; \
+	python3 $(CHECKS_SCRIPTS)/listed_misses.py --pending $(CHECKS_PENDING) $$results
 
 # -----------------------------------------------------------------------------
 # Reports

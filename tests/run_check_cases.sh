@@ -30,10 +30,12 @@ run_case() {
   "$@" >"$log" 2>&1
   local status=$?
   local verdict
-  verdict="$(grep -E '^(PASS|FAIL) ' "$log" | tail -1)"
+  verdict="$(grep -E '^(PASS|FAIL|OPEN) ' "$log" | tail -1)"
   if [ "$expect" = fail ] && [ "$status" -ne 0 ] && [[ "$verdict" == FAIL* ]]; then
     printf 'ok    %-26s exit %d  %s\n' "$name" "$status" "$verdict"
   elif [ "$expect" = pass ] && [ "$status" -eq 0 ] && [[ "$verdict" == PASS* ]]; then
+    printf 'ok    %-26s exit %d  %s\n' "$name" "$status" "$verdict"
+  elif [ "$expect" = open ] && [ "$status" -eq 0 ] && [[ "$verdict" == OPEN* ]]; then
     printf 'ok    %-26s exit %d  %s\n' "$name" "$status" "$verdict"
   else
     printf 'WRONG %-26s exit %d, expected %s  %s (log %s)\n' "$name" "$status" "$expect" "${verdict:-no verdict}" "$log"
@@ -55,7 +57,19 @@ run_case fail slvt_missing      python3 "$CHECKS/slvt_share.py" "$WORK/no_such_n
 
 # Placed cell count
 run_case fail cell_count_small  python3 "$CHECKS/cell_count.py" "$CASES/reserved_m7_good.def" "${LEFS[@]}"
-run_case pass cell_count_good   python3 "$CHECKS/cell_count.py" "$WORK/placed_good.def" "${LEFS[@]}"
+run_case pass cell_count_required python3 "$CHECKS/cell_count.py" "$WORK/placed_48000.def" "${LEFS[@]}"
+run_case fail cell_count_release python3 "$CHECKS/cell_count.py" "$WORK/placed_63919.def" "${LEFS[@]}"
+
+# Own check results against the pending list
+PENDING="$ROOT/tests/cases/checks/pending"
+LISTED="$CHECKS/listed_misses.py"
+run_case pass listed_all_pass   python3 "$LISTED" --pending "$PENDING/empty" check-cell-count=0 check-slvt=0
+run_case open listed_miss       python3 "$LISTED" --pending "$PENDING/listed" check-cell-count=2 check-slvt=0
+run_case fail listed_unlisted   python3 "$LISTED" --pending "$PENDING/empty" check-cell-count=2 check-slvt=0
+run_case fail listed_stale      python3 "$LISTED" --pending "$PENDING/listed" check-cell-count=0 check-slvt=0
+run_case fail listed_no_reason  python3 "$LISTED" --pending "$PENDING/no_reason" check-cell-count=2
+run_case fail listed_no_file    python3 "$LISTED" --pending "$PENDING/no_such_list" check-cell-count=2
+run_case fail listed_bad_result python3 "$LISTED" --pending "$PENDING/listed" check-cell-count
 
 # Outline and utilization
 run_case fail utilization_low   python3 "$CHECKS/utilization.py" --floorplan "$CASES/floorplan_small.mk" \

@@ -61,12 +61,13 @@ def write_gds(path, bad):
 # Placed DEF at the planned utilization
 # -----------------------------------------------------------------------------
 
-def write_placed_def(path, settings):
+def write_placed_def(path, settings=None, cells=None):
     sites = int((GOOD_DIE[0] - 2 * MARGIN) / SITE_WIDTH)
     rows = int((GOOD_DIE[1] - 2 * MARGIN) / ROW_HEIGHT)
     core = (MARGIN, MARGIN, MARGIN + sites * SITE_WIDTH, MARGIN + rows * ROW_HEIGHT)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    cells = round((TARGET * core_area - MACRO[0] * MACRO[1]) / (INVERTER[0] * INVERTER[1]))
+    if cells is None:
+        cells = round((TARGET * core_area - MACRO[0] * MACRO[1]) / (INVERTER[0] * INVERTER[1]))
 
     units = 1000
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN lira_oct ;",
@@ -89,6 +90,8 @@ def write_placed_def(path, settings):
     lines.append("END COMPONENTS")
     lines.append("END DESIGN")
     Path(path).write_text("\n".join(lines) + "\n")
+    if settings is None:
+        return cells
 
     Path(settings).write_text(
         f"export DIE_AREA  = 0 0 {GOOD_DIE[0]:g} {GOOD_DIE[1]:g}\n"
@@ -108,3 +111,8 @@ if __name__ == "__main__":
         write_gds(folder / "gds_good.gds", bad=False)
         count = write_placed_def(folder / "placed_good.def", folder / "floorplan_good.mk")
         print(f"placed_good.def: {count} cells")
+
+        # Placed-cell counts: the required 48,000 and release 1.3's 63,919
+        for count in (48000, 63919):
+            write_placed_def(folder / f"placed_{count}.def", cells=count)
+            print(f"placed_{count}.def: {count} cells")
