@@ -239,8 +239,10 @@ fence-proof-control: fence-proof-copies
 ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
-	python3 scripts/checks/cell_count.py $(ORFS_RESULTS)/3_place.odb; \
-	  python3 scripts/checks/listed_misses.py --pending signoff/pending check-cell-count=$$?
+	mkdir -p $(BUILD_DIR)/ci_checks; status=0; \
+	  python3 scripts/checks/cell_count.py $(ORFS_RESULTS)/3_place.odb > $(BUILD_DIR)/ci_checks/check-cell-count.log 2>&1 \
+	  || status=$$?; cat $(BUILD_DIR)/ci_checks/check-cell-count.log; \
+	  python3 scripts/checks/listed_misses.py --pending signoff/pending --logs $(BUILD_DIR)/ci_checks check-cell-count=$$status
 
 # The two-copy check on the abstract of the placed database, which has the
 # outline, pins, feed landings and reserved tracks of the routed block.

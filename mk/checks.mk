@@ -41,55 +41,43 @@ OWN_CHECKS := check-slvt check-cell-count check-utilization check-reserved-odb \
 
 .PHONY: own-checks $(OWN_CHECKS)
 
-check-slvt:
-	python3 $(CHECKS_SCRIPTS)/slvt_share.py $(CHECKS_FINAL_V)
+CHECK_COMMAND.check-slvt         = python3 $(CHECKS_SCRIPTS)/slvt_share.py $(CHECKS_FINAL_V)
+CHECK_COMMAND.check-cell-count   = python3 $(CHECKS_SCRIPTS)/cell_count.py $(CHECKS_FINAL_ODB)
+CHECK_COMMAND.check-utilization  = python3 $(CHECKS_SCRIPTS)/utilization.py --floorplan $(CHECKS_FLOORPLAN) \
+                                     --start $(CHECKS_START_ODB) --final $(CHECKS_FINAL_ODB)
+CHECK_COMMAND.check-reserved-odb = python3 $(CHECKS_SCRIPTS)/reserved_tracks_odb.py $(CHECKS_FINAL_ODB)
+CHECK_COMMAND.check-reserved-gds = $(PYTHON_EXE) $(CHECKS_SCRIPTS)/reserved_tracks_gds.py $(CHECKS_FINAL_GDS) \
+                                     --layer-map $(CHECKS_LAYER_MAP) --tech-lef $(CHECKS_TECH_LEF)
+CHECK_COMMAND.check-upper-layers = $(PYTHON_EXE) $(CHECKS_SCRIPTS)/upper_layers_gds.py $(CHECKS_FINAL_GDS) \
+                                     --layer-map $(CHECKS_LAYER_MAP)
+CHECK_COMMAND.check-scan-shift   = python3 $(CHECKS_SCRIPTS)/scan_shift.py $(CHECKS_FINAL_V) --chains $(CHECKS_CHAINS) \
+                                     --models $(CHECKS_MODELS) --work $(CHECKS_WORK)/scan_shift
+CHECK_COMMAND.check-reset-x      = python3 $(CHECKS_SCRIPTS)/reset_x.py $(CHECKS_RTL) $(CHECKS_MODELS) \
+                                     --work $(CHECKS_WORK)/reset_x
+CHECK_COMMAND.check-spare-grid   = python3 $(CHECKS_SCRIPTS)/spare_grid.py $(CHECKS_FINAL_ODB) \
+                                     $(if $(strip $(CHECKS_USED_SPARES)),--used $(CHECKS_USED_SPARES))
 
-check-cell-count:
-	python3 $(CHECKS_SCRIPTS)/cell_count.py $(CHECKS_FINAL_ODB)
-
-check-utilization:
-	python3 $(CHECKS_SCRIPTS)/utilization.py --floorplan $(CHECKS_FLOORPLAN) \
-	  --start $(CHECKS_START_ODB) --final $(CHECKS_FINAL_ODB)
-
-check-reserved-odb:
-	python3 $(CHECKS_SCRIPTS)/reserved_tracks_odb.py $(CHECKS_FINAL_ODB)
-
-check-reserved-gds:
-	$(PYTHON_EXE) $(CHECKS_SCRIPTS)/reserved_tracks_gds.py $(CHECKS_FINAL_GDS) \
-	  --layer-map $(CHECKS_LAYER_MAP) --tech-lef $(CHECKS_TECH_LEF)
-
-check-upper-layers:
-	$(PYTHON_EXE) $(CHECKS_SCRIPTS)/upper_layers_gds.py $(CHECKS_FINAL_GDS) --layer-map $(CHECKS_LAYER_MAP)
-
-check-scan-shift:
-	python3 $(CHECKS_SCRIPTS)/scan_shift.py $(CHECKS_FINAL_V) --chains $(CHECKS_CHAINS) \
-	  --models $(CHECKS_MODELS) --work $(CHECKS_WORK)/scan_shift
-
-check-reset-x:
-	python3 $(CHECKS_SCRIPTS)/reset_x.py $(CHECKS_RTL) $(CHECKS_MODELS) --work $(CHECKS_WORK)/reset_x
-
-check-spare-grid:
-	python3 $(CHECKS_SCRIPTS)/spare_grid.py $(CHECKS_FINAL_ODB) \
-	  $(if $(strip $(CHECKS_USED_SPARES)),--used $(CHECKS_USED_SPARES))
+$(OWN_CHECKS):
+	$(CHECK_COMMAND.$@)
 
 # -----------------------------------------------------------------------------
 # All of them
 # -----------------------------------------------------------------------------
 
-# Every script runs even after a failure, so one run gives every verdict. A
-# failure listed in the pending list under the check's key leaves the result
-# open, and a listed check that passes fails until its row is removed.
+# Every script runs even after a failure, so one run gives every verdict. The
+# scripts run here directly, not through make, so that their own exit status
+# and verdict line tell a missed figure from a check that could not run.
 CHECKS_PENDING ?= $(CHECKS_ROOT)/signoff/pending
 
+CHECKS_LOGS    ?= $(CHECKS_WORK)/logs
+
 own-checks:
-	@results=""; \
-	for check in $(OWN_CHECKS); do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; \
-	  results="$$results $$check=$$?"; \
-	done; \
+	@mkdir -p $(CHECKS_LOGS); results=""; \
+	$(foreach check,$(OWN_CHECKS),echo "== $(check)"; status=0; \
+	  $(CHECK_COMMAND.$(check)) > $(CHECKS_LOGS)/$(check).log 2>&1 || status=$$?; \
+	  cat $(CHECKS_LOGS)/$(check).log; results="$$results $(check)=$$status"; ) \
 	echo "== own-checks"; \
-	python3 $(CHECKS_SCRIPTS)/listed_misses.py --pending $(CHECKS_PENDING) $$results
+	python3 $(CHECKS_SCRIPTS)/listed_misses.py --pending $(CHECKS_PENDING) --logs $(CHECKS_LOGS) $$results
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -62,14 +62,18 @@ run_case fail cell_count_release python3 "$CHECKS/cell_count.py" "$WORK/placed_6
 
 # Own check results against the pending list
 PENDING="$ROOT/tests/cases/checks/pending"
-LISTED="$CHECKS/listed_misses.py"
-run_case pass listed_all_pass   python3 "$LISTED" --pending "$PENDING/empty" check-cell-count=0 check-slvt=0
-run_case open listed_miss       python3 "$LISTED" --pending "$PENDING/listed" check-cell-count=2 check-slvt=0
-run_case fail listed_unlisted   python3 "$LISTED" --pending "$PENDING/empty" check-cell-count=2 check-slvt=0
-run_case fail listed_stale      python3 "$LISTED" --pending "$PENDING/listed" check-cell-count=0 check-slvt=0
-run_case fail listed_no_reason  python3 "$LISTED" --pending "$PENDING/no_reason" check-cell-count=2
-run_case fail listed_no_file    python3 "$LISTED" --pending "$PENDING/no_such_list" check-cell-count=2
-run_case fail listed_bad_result python3 "$LISTED" --pending "$PENDING/listed" check-cell-count
+LOGS="$ROOT/tests/cases/checks/logs"
+LISTED=(python3 "$CHECKS/listed_misses.py" --logs "$LOGS")
+run_case pass listed_all_pass   "${LISTED[@]}" --pending "$PENDING/empty" check-cell-count=0 check-slvt=0
+run_case open listed_miss       "${LISTED[@]}" --pending "$PENDING/listed" check-cell-count=1 check-slvt=0
+run_case fail listed_unlisted   "${LISTED[@]}" --pending "$PENDING/empty" check-cell-count=1 check-slvt=0
+run_case fail listed_cannot_run "${LISTED[@]}" --pending "$PENDING/listed" check-cell-count=2 check-slvt=0
+run_case fail listed_crash      python3 "$CHECKS/listed_misses.py" --logs "$LOGS"_crash \
+  --pending "$PENDING/listed" check-cell-count=1 check-slvt=0
+run_case fail listed_stale      "${LISTED[@]}" --pending "$PENDING/listed" check-cell-count=0 check-slvt=0
+run_case fail listed_no_reason  "${LISTED[@]}" --pending "$PENDING/no_reason" check-cell-count=1
+run_case fail listed_no_file    "${LISTED[@]}" --pending "$PENDING/no_such_list" check-cell-count=1
+run_case fail listed_bad_result "${LISTED[@]}" --pending "$PENDING/listed" check-cell-count
 
 # Outline and utilization
 run_case fail utilization_low   python3 "$CHECKS/utilization.py" --floorplan "$CASES/floorplan_small.mk" \

@@ -30,9 +30,20 @@ def read_pending(path):
     return rows
 
 
+# A missed figure exits with 1 after the script's own FAIL line. Any other
+# failure, a crash included, means that the check could not run.
+def missed(log):
+    if not log.is_file():
+        return False
+    text = log.read_text(errors="replace")
+    verdicts = re.findall(r"^(PASS|FAIL) \S+:", text, re.MULTILINE)
+    return verdicts[-1:] == ["FAIL"] and "Traceback (most recent call last)" not in text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", type=Path, required=True)
+    parser.add_argument("--logs", type=Path, required=True, help="folder of TARGET.log")
     parser.add_argument("results", nargs="+", help="TARGET=EXIT_STATUS for each own check")
     args = parser.parse_args()
 
@@ -52,11 +63,14 @@ def main():
         elif status == 0:
             print(f"pass    {target}")
             passed.append(target)
+        elif status != 1 or not missed(args.logs / f"{target}.log"):
+            print(f"fail    {target:<22} exit {status}, the check could not run")
+            failed.append(target)
         elif key in rows:
             print(f"open    {target:<22} listed as {key}: {rows[key]}")
             listed.append(target)
         else:
-            print(f"fail    {target:<22} exit {status}, not in {args.pending}")
+            print(f"fail    {target:<22} missed, not in {args.pending}")
             failed.append(target)
 
     if failed:
