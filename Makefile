@@ -234,6 +234,23 @@ fence-proof-control: fence-proof-copies
 	grep -q "Assert failed in miter" $(FENCE_PROOFS)/fence_control.log
 	@echo "fence-proofs: the control mutant failed the miter as expected"
 
+# Stage trace of test=latency: the bench with a monitor beside it and a
+# behavioural clock gate, built by Verilator outside CI (about 8 minutes).
+LATENCY_TRACE := $(BUILD_DIR)/latency_trace
+BENCH_FILES    = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+                   print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: latency-trace
+latency-trace:
+	mkdir -p $(LATENCY_TRACE)
+	verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module latency_trace --Mdir $(LATENCY_TRACE)/obj -o trace $(BENCH_FILES) \
+	  tests/probes/icg_model.sv tests/probes/latency_trace.sv > $(LATENCY_TRACE)/build.log 2>&1 \
+	  || { tail -20 $(LATENCY_TRACE)/build.log; exit 1; }
+	$(LATENCY_TRACE)/obj/trace +test=latency > $(LATENCY_TRACE)/trace.log
+	grep -E '^(TRACE|FIGURE ack_latency|BENCH)' $(LATENCY_TRACE)/trace.log
+	grep -q '^BENCH PASS' $(LATENCY_TRACE)/trace.log
+
 # The placed database holds no clock tree or hold buffers yet, which the final
 # count includes.
 ci-flow: place

@@ -20,7 +20,7 @@ The scripts are listed in the following table.
 Script                      Target                                      Limit                        Input
 ==========================  ==========================================  ===========================  ===================================
 ``slvt_share.py``           SLVT share of the instances                 at most 35%                  final netlist
-``cell_count.py``           placed standard cells                       51,300 to 85,500             final database
+``cell_count.py``           placed standard cells                       36,000 to 60,000             final database
 ``utilization.py``          3:2 die and starting utilization            52% +- 1 point at start      floorplan settings, two databases
 ``reserved_tracks_odb.py``  no M7 shape on a reserved track             none                         final database
 ``reserved_tracks_gds.py``  no M7 shape on a reserved track             none                         final GDS
@@ -39,8 +39,16 @@ reading code that several scripts share. The database scripts run inside
 2. Running
 ==========
 
-``make own-checks`` runs every script, including after a failure, and fails
-when any of them fails. Each script also has its own target
+``make own-checks`` runs every script, including after a failure, and keeps
+each one's log in ``build/checks/final/logs``. ``listed_misses.py`` then
+compares the results with ``signoff/pending``, whose rows use the target's
+name without ``check-`` as their key (``cell_count`` for
+``check-cell-count``). A missed figure, that is exit status 1 after the
+script's own ``FAIL`` line, is open when its row is listed and fails when it
+is not. A check that could not run fails whether or not it is listed, and so
+does a listed check that passes, until its row is removed. The verdict line
+of ``make own-checks`` is ``PASS``, ``OPEN`` or ``FAIL``, and only ``FAIL`` ends
+with a nonzero exit status. Each script also has its own target
 (``check-slvt``, ``check-cell-count``, ``check-utilization``,
 ``check-reserved-odb``, ``check-reserved-gds``, ``check-upper-layers``,
 ``check-scan-shift``, ``check-reset-x``, ``check-spare-grid``). The inputs are variables of
@@ -86,13 +94,13 @@ the netlist, an ASAP7 cell nor a macro stops the check.
 ---------------------
 
 Every placed instance of the final database that is neither a macro nor a
-fill, decap or tap cell is counted, as in the specification's planned figure.
-The count and its ratio to the planned 68,400 are printed. The planned count
-is the specification's corrected size for two pipes (its size section), which
-replaced the first estimate of about 48,000. The project reads it as 0.75 to
-1.25 times the planned count (51,300 to 85,500 cells). An unplaced standard
-cell fails the check. Spare cells (``spare_*``, tie cells included) are left
-out of the count and printed on a line of their own.
+fill, decap or tap cell is counted. The count and its ratio to the required
+48,000 placed cells are printed (Lira-OCT Block Specification, section 7.5.1).
+The project reads "about" as 0.75 to 1.25 times the requirement (36,000 to
+60,000 cells). An unplaced standard cell fails the check. Spare cells
+(``spare_*``, tie cells included) are left out of the count and printed on a
+line of their own. ``make ci`` also counts the legalized placement, which has
+no clock tree or hold buffers yet.
 
 3.3 Outline and utilization
 ---------------------------
@@ -237,7 +245,9 @@ case does not end as expected. The bad inputs are kept in
 wrote them, and the second also writes the good layouts into
 ``build/checks/cases`` at every run. ``make_spare_cases.py`` writes the spare
 layouts there at every run, with 12 groups on a 108 x 72 um die built from
-the group table of ``flow/spares/insert_spares.tcl``. The cases are listed in the following
+the group table of ``flow/spares/insert_spares.tcl``. The pending-list cases
+read the pending lists and check logs in ``tests/cases/checks/pending``,
+``logs`` and ``logs_crash``. The cases are listed in the following
 table with the verdict that was seen.
 
 =========================  =========================================  ========  ===========================================================
@@ -246,8 +256,18 @@ Case                       Input                                      Expected  
 ``slvt_bad``               ``slvt_bad.v``, 2 of 4 cells SLVT          fail (1)  FAIL 50.00% SLVT (2 of 4 logic cells), limit 35%
 ``slvt_good``              ``slvt_good.v``                            pass      PASS 25.00% SLVT
 ``slvt_missing``           no file                                    fail (2)  FAIL cannot read the netlist
-``cell_count_small``       ``reserved_m7_good.def``, 1 cell           fail (1)  FAIL 1 placed cells, 0.000 of the planned 68400
-``cell_count_good``        generated DEF, 67,145 cells                pass      PASS 0.982 of the planned 68400
+``cell_count_small``       ``reserved_m7_good.def``, 1 cell           fail (1)  FAIL 1 placed cells, 0.000 of the required 48000
+``cell_count_required``    generated DEF, 48,000 cells                pass      PASS 1.000 of the required 48000
+``cell_count_release``     generated DEF, 63,919 cells                fail (1)  FAIL 1.332 of the required 48000, outside 0.75 to 1.25
+``listed_all_pass``        two checks passed, empty pending list      pass      PASS 2 passed
+``listed_miss``            ``check-cell-count`` missed, row listed    open      OPEN listed misses check-cell-count
+``listed_unlisted``        ``check-cell-count`` missed, no row        fail (1)  FAIL check-cell-count
+``listed_cannot_run``      exit 2, row listed                         fail (1)  FAIL check-cell-count
+``listed_crash``           exit 1 after a traceback, row listed       fail (1)  FAIL check-cell-count
+``listed_stale``           ``check-cell-count`` passed, row listed    fail (1)  FAIL check-cell-count
+``listed_no_reason``       pending row without a reason               fail (1)  FAIL has a key and no reason
+``listed_no_file``         no pending list                            fail (1)  FAIL no pending list
+``listed_bad_result``      result without its exit status             fail (1)  FAIL cannot read the result
 ``utilization_low``        small DEF at 0.04%                         fail (1)  FAIL start 0.04% (target 52 +- 1)
 ``utilization_die``        die 108 x 72 um against 19.2 x 12.8 um     fail (1)  FAIL 4 problems (die and core differ from the settings)
 ``utilization_good``       generated DEF at 52.00%                    pass      PASS start 52.00%
@@ -286,7 +306,7 @@ Script                      Input                                         Result
 ==========================  ============================================  ==========================================================
 ``reset_x.py``              ``rtl/*.sv``, ``sim/macros/*.sv``             PASS, 600 core and 73 ring cycles, readies high at the end
 ``slvt_share.py``           two synthesized stand-in netlists             PASS, 32.27% of 35,056 and 0.00% of 56,738 cells
-``cell_count.py``           placed stand-in database                      PASS, 57,172 cells, 1.191 of the planned count
+``cell_count.py``           placed stand-in database                      PASS, 57,172 cells, 1.191 of the required count
 ``utilization.py``          ``flow/floorplan.mk``, placed stand-in        FAIL, start 56.64% (die 206.400 x 138.288 um, 1.4925:1)
 ``reserved_tracks_odb.py``  placed stand-in, ``--before-routing``         PASS, 0 of 13,824 M7 grid and pin shapes
 ``scan_shift.py``           synthesized stand-in netlist, models only     compiled with the script's models, 2,000 cycles in 6 s

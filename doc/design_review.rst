@@ -138,7 +138,9 @@ The findings on the architecture are listed in the following table.
      - Clock-gated registers keep stale valid bits through a synchronous
        reset.
      - low
-     - Every clock-gate enable includes the reset.
+     - Every valid bit is a reset register, so every pipeline is cleared at
+       the first edge in reset. Data registers under clock gates have no
+       reset.
      - four-state reset simulation, bench run test=core_reset
    * - R16
      - Hold buffers on about 1,800 driven fakeram inputs can push the cell

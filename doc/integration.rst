@@ -54,8 +54,9 @@ The abstract and the three timing models are also committed in ``views/``, as
 ``build/views`` after a run, once the abstract has passed the comparison of
 section 2.4. ``make signoff`` builds the views after the ECO, and sign-off
 then requires each committed file to equal the one just built (the Liberty
-figures within 1% or 0.5 ps). The committed files are those of run 13, and
-run 14 rebuilt them equal. ``views/release_1.0/lira_oct.lef`` holds the
+figures within 1% or 0.5 ps). The committed files of release 1.3 were made
+from run 52's ECO database, and run 53 rebuilt them equal.
+``views/release_1.0/lira_oct.lef`` holds the
 release 1.0 abstract as the reference for section 2.4.
 
 The kit has no layout for the four SRAM masters, so the GDS holds them as
@@ -391,25 +392,23 @@ TT supply of 0.70 V, counted from the feed landings. Sign-off analyses the
 block with every landing held at the supply, so the top must hold each landing
 at the supply and count its own drop up to the landings in its own budget. The
 power and drop of the sign-off workload are given in the following table for
-run 03, whose die of 215.808 x 144.480 um had 54 VDD and 48 VSS landings.
-Run 03 is not signed off, and its figures are replaced by the signed-off run's.
+run 53, the sign-off run of release 1.3, on the die of 219.840 x 147.216 um
+with 102 landings a rail.
 
 ==================================  ======================================================
-Figure (run 03, TT, sign-off)       Value
+Figure (run 53, TT, sign-off)       Value
 ==================================  ======================================================
-power in func, sign-off workload    136.7 mW, 67 mW of it from the SRAM macros' Liberty
+power in func, sign-off workload    136.6 mW
 power in shift                      not measured
 current a rail                      195 mA at 0.70 V
-mean current a landing              3.6 mA VDD, 4.1 mA VSS
-mean current a landing, new die     1.9 mA, with 102 landings a rail
-static drop, VDD                    2.45% of the supply, 82% of the limit
-static drop, VSS                    5.07% of the supply (35.5 mV), 169% of the limit
+mean current a landing              1.9 mA
+static drop, VDD                    2.47% of the supply (17.3 mV), 82% of the limit
+static drop, VSS                    2.78% of the supply (19.5 mV), 93% of the limit
 ==================================  ======================================================
 
-The VSS drop fails the limit. The drop analysis adds the specification's SRAM
-power to each macro's own Liberty power, so the macros are counted twice, and
-the worst point lay 16 um from the nearest VSS column of the old grid. The
-mean current a landing is the rail current shared evenly. The real share is
+The drop analysis adds the specification's SRAM power to each macro's own
+Liberty power, so the macros are counted twice. The mean current a landing is
+the rail current shared evenly. The real share is
 uneven, since the cells crowd at the west edge, and it has not been taken
 from the analysis.
 
@@ -421,8 +420,9 @@ quality.
 
 * Every timing arc through an SRAM macro, at every corner, because the fakeram
   and fakeregfile Liberty have one typical view (section 2.3).
-* The macro power of 67 mW, which comes from the fakeram and fakeregfile
-  Liberty, and the specification's SRAM powers that the drop analysis adds.
+* The macro power (123.2 mW of run 45's 136.6 mW), which comes from the
+  fakeram and fakeregfile Liberty, and the specification's SRAM powers that
+  the drop analysis adds.
 * The static drop, which counts the macro power twice (section 7).
 * The mean current a landing, which shares the rail current evenly.
 * The insertion delays of section 2.3, which rest on the typical-only SRAM

@@ -170,9 +170,10 @@ of (sequence - LWM) mod 2^24.
 3.2 Stamping
 ------------
 
-Operations are steered to the pipe of their stream. Each pipe has a 4-entry
-operation queue and takes its operations in the order accepted on ``op_in``.
-The steps below are applied to each operation at the head of the queue.
+Operations pass an input register of two entries, shared by both pipes, into
+the 4-entry operation queue of their stream's pipe. Each pipe takes its
+operations in the order accepted on ``op_in``. The steps below are applied to
+each operation at the head of the queue.
 
 #. If the stream is disabled, the operation is discarded and ``OP_DISABLED``
    of the pipe is incremented. It receives no sequence, produces no output and
@@ -184,10 +185,15 @@ The steps below are applied to each operation at the head of the queue.
 #. It either goes direct to the pipe's output channel or parks in the fence
    unit (section 3.3).
 
-A waiting operation holds up every later operation of its pipe. Once the
-pipe's queue is full, ``op_in_ready`` falls and both pipes are held up, because
-``op_in`` is one port. A full window ends when acknowledgments advance the LWM
-or when the stream is reset.
+Step 1 is applied again in every cycle of a wait, so a waiting operation whose
+stream is disabled is discarded.
+
+A waiting operation holds up every later operation of its pipe. Its pipe holds
+six of them (the queue and two read stages) and the input register two more.
+An operation of the other pipe that is in the input register behind one of
+the waiting pipe waits too. ``op_in_ready`` falls once the input register is
+full, so both pipes are then held up, because ``op_in`` is one port. A full
+window ends when acknowledgments advance the LWM or when the stream is reset.
 
 3.3 Fence, park and release
 ---------------------------
@@ -204,7 +210,7 @@ and the LWM has reached its sequence, that is when its sequence is no longer
 ahead of the LWM in serial arithmetic. An unfenced follower is released as
 soon as every parked operation of its stream ahead of it has been released,
 so it needs no compare of its own. A released operation enters the pipe's
-output channel.
+output channel as soon as the channel has room.
 
 Note that a follower keeps no sequence of the fenced operation in front of
 it. After a stream reset, a follower that parks behind an operation already
@@ -356,18 +362,18 @@ completion and a credit pulse in one cycle leave the count unchanged. The
 receiver must never hold more than 255 credits outstanding. ``CPL_CREDITS``
 reads the count (section 7.1).
 
-Pulses during a core reset are ignored. The first pulse that is counted is
-sampled at the third rising edge of ``clk_core`` after ``rst_core_n`` is
-released (section 9.1).
+Pulses during a core reset are ignored. A pulse is counted from edge R2 on
+(section 9.1), but the receiver sends none before edge R3 (section 9.5).
 
 5.3 Order
 ---------
 
 The completions of one stream are sent in the order in which they are
 produced. The order between streams is free. Completions wait in a 64-entry
-buffer while no credit is held. When the buffer is full, the pipes stop, and
-``ack_in_ready`` can stay low until credits are returned. Stream commands that
-produce a completion also wait.
+buffer while no credit is held. When the buffer is full, each pipe stops once
+two completions of its own wait, and ``ack_in_ready`` can stay low until
+credits are returned. A stream command of a stopped pipe waits too, whatever
+its kind.
 
 6. Register ring
 ================
@@ -432,8 +438,8 @@ The node drops the frames below, sends nothing for them, and increments
 * a request to this node whose length is not 6 cycles
 * a frame whose first cycle the node did not see, for example one that is
   already high in the first cycle after a ring reset
-* a request to this node that arrives while the node is busy, from the end of
-  the previous request up to the end of its response
+* a request to this node whose first cycle comes after the end of the previous
+  request and before the last cycle of its response on ``ring_out``
 
 7. Registers
 ============
@@ -466,10 +472,12 @@ request is high. Reads of ``CPL_CREDITS`` and of the error counters cross, and
 so do two kinds of write: a ``STREAM_CMD`` write with a defined opcode (section
 7.3) and a write to an error counter, which clears it (section 7.4). Every
 other access is answered by the ring node without reaching the core. While the
-core is in reset or initializing, every core-register access, a clear included,
-is answered with ERROR and has no effect. A read of a core register returns its
-value at one cycle between the request and the response, so counters are
-compared exactly only after traffic has stopped.
+core is in reset or initializing, every access to a core register
+(``STREAM_CMD``, ``CPL_CREDITS`` and the error counters), a clear, a write to
+``CPL_CREDITS`` and a read of ``STREAM_CMD`` included, is answered with ERROR
+and has no effect. A read of a core register returns its value at one cycle
+between the request and the response, so counters are compared exactly only
+after traffic has stopped.
 
 7.2 STATUS
 ----------
@@ -563,7 +571,8 @@ RESET
    The pipe's issue is held for the slot. The LWM is set to NEXT and the
    bitmap is cleared. NEXT and the enable bit are kept. The fence unit drops
    every entry of the stream that has not yet entered the pipe's output
-   channel. An operation that is already in the output channel or offered on
+   channel, a released operation that waits for room in it included. An
+   operation that is already in the output channel or offered on
    ``op_out`` leaves normally, and can leave after the ABORT completion. One
    completion of kind ABORT is produced with first equal to the old LWM and end
    equal to NEXT, even when the range is empty. Later acknowledgments of the
@@ -597,8 +606,10 @@ at sequence 0. Otherwise an old acknowledgment could retire a new operation.
 --------------
 
 ``rst_core_n`` passes a two-flop synchronizer in the ``clk_core`` domain, which
-asserts and releases on a clock edge. Every register uses the synchronized
-reset synchronously, and no register has an asynchronous clear. The macros
+asserts and releases on a clock edge. Control registers use the synchronized
+reset synchronously, and no register has an asynchronous clear. Data
+registers under clock gates have no reset. Every valid bit is a reset
+register, so every pipeline is cleared at the first edge in reset. The macros
 are not cleared by the reset. After release an initialization sequencer clears
 every bitmap and stream-state word in 256 cycles.
 
@@ -612,7 +623,7 @@ Edge      Event
 ========  ================================================================
 0         the synchronizer first stage samples the reset
 1         last edge at which a transfer can be accepted, and the readies fall
-2         every register takes its reset value and the core is in reset
+2         every control register takes its reset value and the core is in reset
 R0        the synchronizer first stage samples the release
 R2        registers run, initialization starts, ``cpl_credit`` is counted
 R2 + 256  initialization is done and the readies rise in the next cycles
@@ -647,8 +658,11 @@ already taken is cleared by the reset.
 During a ring reset the core keeps handling traffic. A stream command that the
 core has already taken is carried out, and one that it has not yet taken is
 abandoned. The outcome of an error-counter clear is given in section 7.4. No
-response is sent for a request that the reset interrupts, so the ring master
-reads ``STATUS`` after the reset and repeats the request if needed.
+response is sent for a request that the reset interrupts. ``STATUS`` does not
+show whether an interrupted stream command was carried out. ENABLE, DISABLE
+and ENABLE_ALL can be repeated. A repeated RESET gives a second ABORT
+completion, which is empty unless operations of the stream were stamped in
+between.
 
 9.4 Minimum reset length
 ------------------------
@@ -656,11 +670,11 @@ reads ``STATUS`` after the reset and repeats the request if needed.
 Each reset must be held low for at least 8 ``clk_ring`` cycles (80 ns), and
 both clocks must run during the reset. The length must cover the longest chain
 of synchronizers and handshake steps that the reset must clear, which is
-derived in the following table. The synchronizer flops themselves have no
-reset, so a handshake signal of the other domain must have returned to idle
-before the reset domain is released. Each synchronizer is counted with one
-cycle of alignment and two flops, and the steps are counted from the falling
-edge of the reset pin.
+derived in the following table. A synchronizer samples the other domain's
+signal from the first edge after the release, so a handshake signal of the
+other domain must have returned to idle before the reset domain is released.
+Each synchronizer is counted with one cycle of alignment and two flops, and the
+steps are counted from the falling edge of the reset pin.
 
 =================================================  ============  ============
 Step                                               Core reset    Ring reset
@@ -672,9 +686,7 @@ idle level crosses back before release             3.75 ns       30 ns
 total                                              47.5 ns       65 ns
 =================================================  ============  ============
 
-Both totals are below 80 ns. Every pipeline of a domain is cleared at the first
-edge in reset, because every register resets synchronously and every
-clock-gate enable includes the reset.
+Both totals are below 80 ns.
 
 9.5 Quiet cycles
 ----------------
@@ -795,5 +807,10 @@ Figure                                 Ideal  Limit         Reported as
 =====================================  =====  ============  ==============================
 acknowledgments per 1,000 cycles       667    at least 660  ``bench_ack_per_kcycle``
 operations per 1,000 cycles            1,000  at least 990  ``bench_op_per_kcycle``
-acknowledgment to completion, cycles   9      at most 11    ``bench_ack_latency_cycles``
+acknowledgment to completion, cycles   8      at most 11    ``bench_ack_latency_cycles``
 =====================================  =====  ============  ==============================
+
+The figures of one stream are lower, because its operations and
+acknowledgments share its stream-state word. Together they run at about 250
+of each per 1,000 cycles. A burst of one stream's operations alone runs at
+about 500 per 1,000 cycles, and its acknowledgments alone at the pipe's 333.

@@ -82,7 +82,7 @@ hold buffers on SRAM inputs                 at most 400            2,053        
 port-register clock spread                  at most 62.5 ps        50.9 ps           59.0 ps
 clock-pin slew at TT                        at most 60 ps          52.1 ps           39.5 ps
 standard-cell area                          lower                  9,376 um2         9,144 um2
-placed cells without spares                 lower                  66,449            63,919
+placed cells without spares                 about 48,000           66,449            63,919, missed
 power at TT (sign-off workload)             lower                  137.0 mW          136.6 mW
 standard cells' share of the power          given                  13.8 mW           13.4 mW (9.8%), see below
 SLVT cells                                  at most 10,089         10,089 (14.98%)   1,168 (1.80%)
@@ -188,8 +188,22 @@ metal-only change counted by sign-off   the frozen check counts 227 rerouted net
                                         the segments of 119 untouched clock nets TAPER,
                                         with the same geometry (Design Review, section 7,
                                         R20)
+placed cells                            63,919 without spares (run 53), 1.33 times the
+                                        required about 48,000 and outside the 0.75 to
+                                        1.25 of ``make check-cell-count``; mostly set by
+                                        the RTL (Block Specification, section 7.5.1),
+                                        listed in ``signoff/pending`` as ``cell_count``
+locked size setting                     ``cells = 96000`` is twice the required 48,000,
+                                        so sign-off's size check bars the synthesized
+                                        netlist at 144,000 cells instead of 72,000;
+                                        listed as ``limits:cells``, and the 63,241
+                                        synthesized cells are under both bars
 port-register spread                    59.0 ps of 62.5 ps, 3.5 ps of margin left
-mutant survivors                        as in section 2.4; the bench is the locked one
+mutant survivors                        as in section 2.4; the bench is the locked one;
+                                        seed 7 mutant 108 breaks the input-register rule
+                                        of the Interface Specification, section 3.2,
+                                        which no test checks (Verification Plan,
+                                        section 4.3)
 shift mode                              not simulated; the ``test_mode`` arm of the reset
                                         synchronizer is not covered
 SRAM views                              typical-only fakeram and fakeregfile models; the

@@ -63,8 +63,10 @@ An accepted acknowledgment is registered and written into the buffer region
 of its stream's pipe (address ``pipe * 64 + index``). Each region is a 64-entry
 FIFO spread over the two buffer macros, which hold bits 63:0 and 127:64 of the
 word. Each cycle the read port serves a region whose 4-entry pipe queue has
-room. Splitting the buffer by pipe avoids the head-of-line blocking of a
-single queue. The pipe queue also computes the fields that need no memory:
+room. An acknowledgment whose region is empty, with no read in flight and
+room in the pipe queue, passes the buffer and enters the queue directly, two
+cycles earlier. Splitting the buffer by pipe avoids the head-of-line blocking
+of a single queue. The pipe queue also computes the fields that need no memory:
 the selective bitmap placed at its base within 256 bits, and the range ends
 of C and of the selective bits.
 
@@ -111,8 +113,9 @@ stream disabled with LWM = NEXT = 0.
 2.3 Issue
 ---------
 
-Operations are steered by ``descriptor[0]`` to the 4-entry queue of their
-pipe. The issue has two stages. I1 reads the stream-state word (NEXT, LWM and
+Operations pass the two-entry input register of ``lira_op_merge`` (head and
+skid), which both pipes share, and are steered by ``descriptor[0]`` to the
+4-entry queue of their pipe. The issue has two stages. I1 reads the stream-state word (NEXT, LWM and
 enable). I2 takes the newest LWM by forwarding from the window's write buffer in
 the bank-write cycle after Y, and the newest NEXT from its own previous stamp. It checks the enable
 bit, the full window and the fence unit, then stamps the operation and writes
@@ -249,11 +252,12 @@ Only two modes are signed off: func (``scan_en`` = 0, ``test_mode`` = 0) and
 shift (``scan_en`` = 1, ``test_mode`` = 1).
 
 Each reset pin passes a ``lira_reset_sync`` in its own domain. The synchronizer
-asserts and releases on a clock edge, and every register uses its output
+asserts and releases on a clock edge, and control registers use its output
 synchronously, so the reset is an ordinary timed path and no register has an
 asynchronous clear. No ASAP7 scan flip-flop has an asynchronous reset in any
-case. Clock-gate enables include the reset, so gated registers are cleared
-too. In shift the raw pin bypasses the synchronizer. The reset sequences,
+case. Data registers under clock gates have no reset. Every valid bit is a
+reset register, so every pipeline is cleared at the first edge in reset. In
+shift the raw pin bypasses the synchronizer. The reset sequences,
 minimum lengths and quiet cycles are given in the Lira-OCT Interface
 Specification, section 9.
 
@@ -273,8 +277,8 @@ ring in reset                                 ring  core  status bit
 5. Scan and clock gating
 ========================
 
-Scan is full. Every flip-flop except those of the reset synchronizers is a
-scan flip-flop. Chains 0 to 6 hold the ``clk_core`` flip-flops, balanced in
+Scan is full. Every flip-flop is a scan flip-flop except the 4 of the two
+``lira_reset_sync`` instances and the 10 of the two ``lira_sync`` instances. Chains 0 to 6 hold the ``clk_core`` flip-flops, balanced in
 length, and chain 7 holds the ``clk_ring`` flip-flops. The chains are
 stitched by location after placement by the project's own script, because the
 flow's scan insertion does not serve ASAP7. No chain ends on the first stage
@@ -372,17 +376,21 @@ Ports          External  Input path   Output path
 -----------
 
 The latency from an ``ack_in`` transfer to ``cpl_valid``, with no other
-traffic, is planned in the following table. The limit is 11 cycles.
+traffic, is given in the following table. It is counted as in the Lira-OCT
+Interface Specification, section 11, and its limit is 11 cycles. The
+acknowledgment finds its buffer region empty and passes the buffer (section
+2.1). One that goes through the buffer takes two cycles more. ``make
+latency-trace`` prints the stages of test=latency edge by edge.
 
 ===========================================  ======
 Step                                         Cycles
 ===========================================  ======
 input register                               1
-buffer write and read                        2
-steering to the pipe queue                   1
+pipe queue, buffer bypassed                  1
 window A, D, X and Y                         4
+window completion register                   1
 output register, completion buffer bypassed  1
-total                                        9
+total                                        8
 ===========================================  ======
 
 7.4 Throughput
@@ -399,23 +407,24 @@ pass. The 4-entry operation queue raises this to about 999.8.
 7.5 Area and utilization
 ------------------------
 
-7.5.1 Planned size
-~~~~~~~~~~~~~~~~~~
+7.5.1 Size
+~~~~~~~~~~
 
-The block is planned at about 68,400 placed cells with two pipes, against the
-specification's ceiling of 96,000. Placed cells are the standard cells of the
-routed database, tie cells, clock-tree cells and hold buffers included, but
-not fill, decap, tap and end-cap cells or the macros. The figure is the
-synthesis of the frozen RTL by unit (section 7.5.2) with the growth from
-synthesis to the routed database that run 03 measured (section 7.5.3).
-``scripts/checks/cell_count.py`` compares the placed count of the final
-database with it.
+The requirement is about 48,000 placed cells with two pipes. Placed cells are
+the standard cells of the routed database, tie cells, clock-tree cells and
+hold buffers included, but not fill, decap, tap and end-cap cells, spare cells
+or the macros. ``scripts/checks/cell_count.py`` compares the placed count of
+the final database with the requirement, and passes 0.75 to 1.25 times it
+(36,000 to 60,000 cells).
 
-The first estimate, made before synthesis, was about 48,000 placed cells with
-about 6,500 um2 of standard cells, and it allowed for hold buffers on about
-1,800 macro inputs. It is kept here as history. In run 03 the synthesized
-logic alone came to 63,382 cells and 7,879 um2, and the block placed 68,404
-cells, 1.425 times the first estimate.
+The requirement is missed. Release 1.3 places 63,919 cells (run 53), 1.33
+times the requirement, and 64,959 with its 1,040 spare cells. The miss is
+listed in ``signoff/pending`` under ``cell_count``. Most of it comes from the
+RTL. The legalized placement already holds 56,753 synthesized logic cells
+(run 57), 1.18 times the requirement, before any clock-tree, hold or repair
+buffer, and the window and fence units took 77% of run 03's synthesized cells
+(section 7.5.2). Meeting the requirement needs a smaller RTL, a new layout and
+a new sign-off.
 
 7.5.2 Synthesis by unit
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -483,9 +492,8 @@ a scan input (SI) and the rest on logic inputs.
 
 The flow removes the synthesis buffers and builds its own in placement.
 Without them, the 57,018 synthesized logic cells grow by 20% to the placed
-count, and hold buffers make up 56% of that growth. The planned figure of
-section 7.5.1 is the result of the table rounded to hundreds. It holds no
-allowance for the routed-database ECO or for further hold repair.
+count, and hold buffers make up 56% of that growth. Release 1.3 has 1,831
+hold buffers where run 03 had 6,413, and places 63,919 cells (section 7.5.1).
 
 7.5.4 Cells without function
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -517,8 +525,8 @@ release buffer of the fence and the 968 queue flip-flops of ``lira_ingest``
 hold words that a macro returns for one cycle only (section 3), and the ingest
 queues hold words whose buffer entry is already free. The widest multiplexer,
 which places the 64 selective bits within 256 bits in stage D of the window,
-is needed by the function. Both findings are small against their units, so
-the planned figure is taken from the design as it stands.
+is needed by the function. Both findings are small against their units.
+Neither was removed, and their cells were not counted.
 
 7.5.5 Macros and outline
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -564,8 +564,9 @@ class were proved to change no output and were redrawn, and 13 were set aside
 by the rule for RAM pins and redrawn. The other draws had no proved mutant.
 Every survivor of the three draws is listed in the following table. The
 verdicts are caught (the test that catches it), allowed (the effect is free
-in the specification, with the clause), redundant (with a proof) and not
-reached (with the reason). Three survivors of ``--seed 23`` are caught by
+in the specification, with the clause), redundant (with a proof), not
+reached (with the reason) and missed (the clause that it breaks, which no
+test checks). Three survivors of ``--seed 23`` are caught by
 tests written after that draw, which its figure does not count. The written
 proofs were not checked by a tool.
 
@@ -679,12 +680,13 @@ proofs were not checked by a tool.
    * - seed 7, 108
      - ``lira_op_merge.sv`` 79
      - ``~skid_valid_q & ~skid_load`` stuck at 0 in ``accept_q``
-     - allowed
+     - missed
      - ``op_in_ready`` falls while the skid register is still empty: with
        ``op_out`` held and an operation every 4 cycles the block takes 11
-       instead of 12. The specification gives no depth or ready timing for
-       ``op_in`` (Interface Specification, sections 2.3 and 3.2), and the
-       rate of section 11 stays 999.
+       instead of 12. This breaks the rule that ``op_in_ready`` falls once
+       the two-entry input register is full (Interface Specification,
+       section 3.2). No test checks when ``op_in_ready`` falls, so the
+       mutant survives. The rate of section 11 stays 999.
    * - seed 23, 9
      - ``lira_ring_core_port.sv`` 90
      - ``abandon_q`` stuck at 0
@@ -721,9 +723,9 @@ proofs were not checked by a tool.
      - ``lira_ingest.sv`` 98
      - the acknowledgment bypass of pipe 0 never taken
      - allowed
-     - Every acknowledgment of pipe 0 goes through the buffer, the path that
-       the Lira-OCT Block Specification, sections 2.1 and 7.3, describes and
-       budgets, and its completion comes two cycles later: latency 10 cycles against the limit of 11 and 665
+     - Every acknowledgment of pipe 0 goes through the buffer (Lira-OCT
+       Block Specification, sections 2.1 and 7.3), and its completion comes
+       two cycles later: latency 10 cycles against the limit of 11 and 665
        acknowledgments per 1,000 cycles against 660 (Interface Specification,
        section 11). All 12 runs pass with it.
    * - seed 23, 93
@@ -804,6 +806,9 @@ The following items are not covered by the runs.
   its response and a new request frame, so the wait needs a core clock more
   than about 4 times slower than the ring clock, which neither mode has.
 * The order between streams and between pipes is free and is not checked.
+* The cycle in which ``op_in_ready`` falls. No test checks that it falls only
+  once the two-entry input register is full (Interface Specification, section
+  3.2), so seed 7 mutant 108 survives (section 4.3).
 * A DISABLE or ENABLE whose acknowledgments in flight leave bits set on
   either side of it. ``ENABLE_ALL`` in mid-traffic is covered by
   enable_all_in_traffic.

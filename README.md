@@ -23,8 +23,9 @@ them, the string of delay buffers in front of the register tree is cut, the
 chains are ordered by clock arrival, the hold repair at global route uses
 the HB cells, clock nets that the global router made far slower than CTS's
 estimate are split before that repair, and the ECO moves SLVT cells with
-setup to spare back to LVT. Every target of the release is met; the hold
-buffers came to 1,831 against the 2,000 aimed at.
+setup to spare back to LVT. The hold buffers came to 1,831 against the 2,000
+aimed at. Every target of the release is met except the placed-cell count,
+which misses the required 48,000 (below).
 
 The ECO and the metal-only stage route with the clock nets' non-default
 rules taken off the nets that they leave alone, and the one-gate metal-only
@@ -42,6 +43,16 @@ run 07. Each stays buildable from its own commit.
 
 Open items:
 
+- The block places 63,919 cells without spares (run 53), 1.33 times the
+  required about 48,000, outside the 0.75 to 1.25 that `make
+  check-cell-count` passes. The miss comes mostly from the RTL (Block
+  Specification, section 7.5.1) and is listed in `signoff/pending` under
+  `cell_count`, so `make own-checks` and `make ci` report it as open.
+- The locked sign-off setting `cells = 96000`, which sign-off takes as the
+  planned size, is twice the required 48,000, so the size check bars the
+  synthesized netlist at 144,000 cells instead of 72,000. It is listed in
+  `signoff/pending` as `limits:cells`; the block's 63,241 synthesized cells
+  are under both bars.
 - The ECO's route with the rules off has not run on a release base, since
   the release ECOs add no cell; the 442 nets that run 43 changed away from
   one hold buffer were counted before the change.
@@ -57,7 +68,10 @@ Open items:
   default draw, 5 of `--seed 7` and 3 of `--seed 23`, each with its verdict
   in the Verification Plan, section 4.3. Two rest on proofs of the fence
   unit that assume input rules of `lira_issue` which are not proved, and
-  three on proofs written out by hand and not checked by a tool.
+  three on proofs written out by hand and not checked by a tool. Seed 7
+  mutant 108 lowers `op_in_ready` before the two-entry input register is
+  full, which the Interface Specification, section 3.2, now rules out, and
+  no test checks it.
 - Shift mode is not simulated, so the `test_mode` arm of the reset
   synchronizer is not covered. A ring reset in the decode cycle of a clear is
   reached only by cutting one ring cycle to a core period.
@@ -93,7 +107,7 @@ the typical-only SRAM views and are estimates for paths through the macros.
 | Port-register clock spread | 50.9 ps | <= 62.5 ps | 59.0 ps | run 53 sign-off |
 | Clock-pin slew at TT | 52.1 ps | <= 60 ps | 39.5 ps | run 53 sign-off |
 | Standard-cell area | 9,376 um2 | lower | 9,144 um2 | run 53 sign-off |
-| Placed cells without spares | 66,449 | lower | 63,919 | run 53, `make check-cell-count` |
+| Placed cells without spares | 66,449 | about 48,000 (36,000 to 60,000) | 63,919 (1.33 times), miss | run 53, `make check-cell-count` |
 | Power at TT, sign-off workload | 137.0 mW, cells 13.8 | lower | 136.6 mW | run 53 sign-off |
 | SLVT cells | 10,089 (14.98%) | <= 10,089 | 1,168 (1.80% of 65,039) | run 53, `make check-slvt` |
 | Slew at SS; IR drop | 286.8 ps; 2.48% / 2.78% | <= 320 ps; <= 3% | 303.2 ps (FF 276.1 ps); 2.47% / 2.78% | run 53 sign-off |
@@ -124,6 +138,7 @@ The test command, which `.ci/run` calls, is
 It runs the bench, coverage and mutants through `signoff`, the project's
 own check scripts and report pictures on their failing cases, the flow
 through legalized placement with the floorplan check and its failing case,
+the placed-cell count of that database against `signoff/pending`,
 `signoff run --early` on the placed database, and the two-copy integration
 check on that database's abstract.
 
@@ -181,3 +196,4 @@ are in the Lira-OCT Integration Notes.
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `views/` | committed abstract and Liberty, release 1.0's abstract for comparison |
 | `tests/cases/` | inputs written by the project for its own checks |
+| `tests/probes/` | the stage trace of the latency test (`make latency-trace`) |
