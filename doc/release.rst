@@ -236,6 +236,15 @@ ECO-wire count passed with no net changed. CI (``.ci/run`` in a fresh clone
 with an empty HOME and ``NUM_CORES=4``) passed in 849 s at ``203dfcc``
 beside run 53 (run 54).
 
+Run 56 was ``make signoff`` in a fresh clone of ``14669e8``, which compares
+the placed cells with the required 48,000 and reads the own checks against
+``signoff/pending``, with the same block. It exited with status 0 after
+6,621 s and gave ``SIGNOFF PASS lira_oct: 29 passed; not applicable: lock,
+frozen, antenna, levels, faults`` with run 53's figures, the lock check
+finding no lock beside the clone. The own checks gave ``OPEN``: eight passed
+and the placed-cell count missed at 63,919 cells, as listed. CI passed in
+1,214 s at that commit (run 57).
+
 Run 49, ``make signoff`` in a fresh clone of ``30c1efc`` (the block of
 ``3969c9d``, without the split), took 5,334 s, exited with status 0, and
 gave ``SIGNOFF PASS lira_oct: 30 passed; not applicable: frozen, antenna,

@@ -67,6 +67,9 @@ Run  Commit     Stage reached            WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 53   203dfcc    make signoff             +22.4 S   0 S        +7.9 S     0         0      17,090
 54   203dfcc    CI, fresh clone          --        --         --         --        --     --
 55   022dc68    metal-only case on 52    --        --         --         --        0      --
+56   14669e8    make signoff             +22.4 S   0 S        +7.9 S     0         0      17,090
+57   14669e8    CI, fresh clone          --        --         --         --        --     --
+58   9a3741a    latency trace, bench     --        --         --         --        --     --
 ===  =========  =======================  ========  =========  =========  ========  =====  ==========
 
 P is at placement with ideal clocks, T after the clock tree before repair,
@@ -111,6 +114,11 @@ one-gate metal-only case on a copy of run 42's build with the routing rules
 taken off, run 52 the base whose views and sign-off record ``203dfcc``
 holds, run 53 the release run, run 54 CI and run 55 the metal-only case on
 a copy of run 52's build.
+Runs 56 to 58 are recorded in ``run56_cell_count.rst``: run 56 is ``make
+signoff`` with the placed-cell check against 48,000 and the own checks read
+against the pending list, run 57 CI at the same commit, and run 58 the stage
+trace of the latency test. A first attempt of runs 56 and 57 at ``33d9084``
+is described there and has no number.
 The sign-off figures of run 07 are in ``runs/signoff.csv``; run 05's
 sign-off ran on the database before its ECO.
 Area is standard cells plus the 7,946 um2 of macros (run 01: the flow's design area).

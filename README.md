@@ -33,8 +33,20 @@ case routed clean on a copy of the first build's base (run 51) and on a copy
 of the release base, where sign-off's frozen, equivalence, routing, DRC,
 LVS and macro checks passed (run 55). The first
 build of the release, commit `3969c9d` without the split, is signed off by
-run 49, a clean `make signoff` of `30c1efc`. Later commits change
-documents and run records only.
+run 49, a clean `make signoff` of `30c1efc`.
+
+Commit `14669e8` compares the placed cells with the required 48,000 again
+and reads the own checks against `signoff/pending`, and later commits
+correct the documents and add the latency trace; the block is unchanged.
+Run 56, `make signoff` at 10 threads in a fresh clone of `14669e8` with an
+empty build folder, exited with status 0 after 6,621 s beside runs 57 and
+58. Sign-off gave `SIGNOFF PASS lira_oct: 29 passed; not applicable: lock,
+frozen, antenna, levels, faults` with run 53's figures; the lock check has
+nothing to compare in a clone outside the project's own folder, and
+`signoff lock` in the project gives `LOCK PASS`. The own checks gave `OPEN`:
+eight passed and the placed-cell count missed, as listed. CI passed in
+1,214 s at `14669e8` beside run 56 (run 57). The records are in
+`runs/run56_cell_count.rst`.
 
 Release 1.2 (commit `db076e5`, Release Notes, section 2) was made on the
 metal layers of release 1.1 and is signed off by run 23; release 1.1
@@ -107,7 +119,7 @@ the typical-only SRAM views and are estimates for paths through the macros.
 | Port-register clock spread | 50.9 ps | <= 62.5 ps | 59.0 ps | run 53 sign-off |
 | Clock-pin slew at TT | 52.1 ps | <= 60 ps | 39.5 ps | run 53 sign-off |
 | Standard-cell area | 9,376 um2 | lower | 9,144 um2 | run 53 sign-off |
-| Placed cells without spares | 66,449 | about 48,000 (36,000 to 60,000) | 63,919 (1.33 times), miss | run 53, `make check-cell-count` |
+| Placed cells without spares | 66,449 | about 48,000 (36,000 to 60,000) | 63,919 (1.33 times), miss | runs 53 and 56, `make check-cell-count` |
 | Power at TT, sign-off workload | 137.0 mW, cells 13.8 | lower | 136.6 mW | run 53 sign-off |
 | SLVT cells | 10,089 (14.98%) | <= 10,089 | 1,168 (1.80% of 65,039) | run 53, `make check-slvt` |
 | Slew at SS; IR drop | 286.8 ps; 2.48% / 2.78% | <= 320 ps; <= 3% | 303.2 ps (FF 276.1 ps); 2.47% / 2.78% | run 53 sign-off |
@@ -115,7 +127,7 @@ the typical-only SRAM views and are estimates for paths through the macros.
 | Pins, outline, abstract, integration | release 1.0's | equal; two-copy check | equal (400 pins, 534 M7 rectangles); pass | run 53 |
 | ECO reroutes away from the change | 16,432 (release 1.1) | counted by class | 442, by class (Release Notes, section 1.4); none in the release ECO, which adds no cell | runs 43, 53 |
 | Bench, coverage, mutants | 666 / 999 / 8 | lock equal, pass | lock equal; 666 / 999 / 8; 845 of 847 lines, 376 of 379 branches; 30 of 30, 19 of 20 | run 53 sign-off |
-| CI | 1,081 s idle | about 20 min beside a flow run | 849 s at `203dfcc` beside run 53 | run 54 |
+| CI | 1,081 s idle | about 20 min beside a flow run | 849 s at `203dfcc` beside run 53; 1,214 s at `14669e8` beside run 56 | runs 54, 57 |
 
 The targets of releases 1.2, 1.1 and 1.0 and their figures are in the
 Lira-OCT Release Notes, sections 2.3, 3.3 and 4.4.
