@@ -12,9 +12,12 @@ Release 1.3 is a new base of the block. It keeps release 1.0's pins, pin
 order, outline, abstract, M7 obstructions and feed points, so the NIC's top
 does not change, and it builds release 1.2's function from the RTL: the
 error-counter clear, its bench and its model are folded into ``rtl/``,
-``tb/`` and ``model/``. It is the block of commit ``203dfcc`` and is signed
-off by run 53, ``make signoff`` in a fresh clone of that commit with an
-empty build folder (section 1.6).
+``tb/`` and ``model/``. It is the block of commit ``203dfcc``. Release 1.3
+is not signed off, because its 63,919 placed cells miss the required about
+48,000 (listed in ``signoff/pending`` as ``cell_count``); sign-off itself
+gave SIGNOFF PASS in run 53, ``make signoff`` in a fresh clone of that
+commit with an empty build folder, and every other own check passed
+(section 1.6).
 
 The base recovers what the clock and hold work of release 1.1 left behind.
 The SRAMs are clocked ahead of the registers that launch into them, the
@@ -193,11 +196,6 @@ placed cells                            63,919 without spares (run 53), 1.33 tim
                                         1.25 of ``make check-cell-count``; mostly set by
                                         the RTL (Block Specification, section 7.5.1),
                                         listed in ``signoff/pending`` as ``cell_count``
-locked size setting                     ``cells = 96000`` is twice the required 48,000,
-                                        so sign-off's size check bars the synthesized
-                                        netlist at 144,000 cells instead of 72,000;
-                                        listed as ``limits:cells``, and the 63,241
-                                        synthesized cells are under both bars
 port-register spread                    59.0 ps of 62.5 ps, 3.5 ps of margin left
 mutant survivors                        as in section 2.4; the bench is the locked one;
                                         seed 7 mutant 108 breaks the input-register rule

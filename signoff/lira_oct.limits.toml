@@ -1,7 +1,7 @@
 # Lira-OCT sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 96000                     # ceiling: twice the planned 48,000 placed cells
+cells = 48000                     # about 48,000 placed cells with two pipes
 
 [limits]
 ir_drop_pct = 3                   # static drop per rail

@@ -18,40 +18,46 @@ Release 1.3 (commit `203dfcc`, Lira-OCT Release Notes, section 1) is a new
 base of the block with release 1.2's function built from the RTL: the
 error-counter clear, its bench and model are folded into `rtl/`, `tb/` and
 `model/`, and the pins, outline, abstract and feed points stay release
-1.0's. It is signed off by run 53, `make signoff` at 10 threads in a fresh clone of `203dfcc` with an empty build folder: the make target exited with status 0 after 4,893 s (1 h 22 min) and sign-off gave `SIGNOFF PASS lira_oct: 30 passed; not applicable: frozen, antenna, levels, faults`, with the committed views rebuilt equal (4 of 4) and the record within 2% (21 of 21). The SRAM clocks lead the registers that launch into
+1.0's. **Release 1.3 is not signed off**: its 63,919 placed cells miss the
+required about 48,000 (36,000 to 60,000), listed in `signoff/pending` as
+`cell_count`, while sign-off itself gave SIGNOFF PASS (run 53) and every
+other own check passed. Run 53 was `make signoff` at 10 threads in a fresh
+clone of `203dfcc` with an empty build folder: the make target exited with
+status 0 after 4,893 s (1 h 22 min) and sign-off gave `SIGNOFF PASS
+lira_oct: 30 passed; not applicable: frozen, antenna, levels, faults`, with
+the committed views rebuilt equal (4 of 4) and the record within 2% (21 of
+21). The SRAM clocks lead the registers that launch into
 them, the string of delay buffers in front of the register tree is cut, the
 chains are ordered by clock arrival, the hold repair at global route uses
 the HB cells, clock nets that the global router made far slower than CTS's
 estimate are split before that repair, and the ECO moves SLVT cells with
 setup to spare back to LVT. The hold buffers came to 1,831 against the 2,000
-aimed at. Every target of the release is met except the placed-cell count,
-which misses the required 48,000 (below).
+aimed at. Every target of the release is met except the placed-cell count.
 
 The ECO and the metal-only stage route with the clock nets' non-default
 rules taken off the nets that they leave alone, and the one-gate metal-only
 case routed clean on a copy of the first build's base (run 51) and on a copy
 of the release base, where sign-off's frozen, equivalence, routing, DRC,
-LVS and macro checks passed (run 55). The first
-build of the release, commit `3969c9d` without the split, is signed off by
-run 49, a clean `make signoff` of `30c1efc`.
+LVS and macro checks passed (run 55). The first build of the release,
+commit `3969c9d` without the split, gave SIGNOFF PASS in run 49, a clean
+`make signoff` of `30c1efc`.
 
-Commit `14669e8` compares the placed cells with the required 48,000 again
-and reads the own checks against `signoff/pending`, and later commits
-correct the documents and add the latency trace; the block is unchanged.
-Run 56, `make signoff` at 10 threads in a fresh clone of `14669e8` with an
-empty build folder, exited with status 0 after 6,621 s beside runs 57 and
-58. Sign-off gave `SIGNOFF PASS lira_oct: 29 passed; not applicable: lock,
-frozen, antenna, levels, faults` with run 53's figures; the lock check has
-nothing to compare in a clone outside the project's own folder, and
-`signoff lock` in the project gives `LOCK PASS`. The own checks gave `OPEN`:
-eight passed and the placed-cell count missed, as listed. CI passed in
-1,214 s at `14669e8` beside run 56 (run 57). The records are in
-`runs/run56_cell_count.rst`.
+The block is the same at `HEAD`. Run 56, `make signoff` at 10 threads in a
+fresh clone of `14669e8` with an empty build folder, exited with status 0
+after 6,621 s; sign-off gave `SIGNOFF PASS lira_oct: 29 passed; not
+applicable: lock, frozen, antenna, levels, faults` with run 53's figures
+(the lock check has nothing to compare in a clone outside the project's
+own folder), and the own checks gave `OPEN`: eight passed and the
+placed-cell count missed, as listed (`runs/run56_cell_count.rst`). Sign-off's
+size check under the locked limits of `HEAD` passes release 1.3's
+synthesized netlist at 56,881 cells, buffers and ties aside, against its bar
+of 72,000 (run 59, `runs/run59_size.rst`).
 
 Release 1.2 (commit `db076e5`, Release Notes, section 2) was made on the
-metal layers of release 1.1 and is signed off by run 23; release 1.1
-(`f882de3`, section 3) by run 18 and release 1.0 (`3794386`, section 4) by
-run 07. Each stays buildable from its own commit.
+metal layers of release 1.1 and gave SIGNOFF PASS in run 23; release 1.1
+(`f882de3`, section 3) in run 18 and release 1.0 (`3794386`, section 4) in
+run 07. Their placed cells (66,449, 66,449 and 72,948) lie above the
+required range as well. Each stays buildable from its own commit.
 
 Open items:
 
@@ -60,11 +66,6 @@ Open items:
   check-cell-count` passes. The miss comes mostly from the RTL (Block
   Specification, section 7.5.1) and is listed in `signoff/pending` under
   `cell_count`, so `make own-checks` and `make ci` report it as open.
-- The locked sign-off setting `cells = 96000`, which sign-off takes as the
-  planned size, is twice the required 48,000, so the size check bars the
-  synthesized netlist at 144,000 cells instead of 72,000. It is listed in
-  `signoff/pending` as `limits:cells`; the block's 63,241 synthesized cells
-  are under both bars.
 - The ECO's route with the rules off has not run on a release base, since
   the release ECOs add no cell; the 442 nets that run 43 changed away from
   one hold buffer were counted before the change.
