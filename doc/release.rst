@@ -243,6 +243,13 @@ finding no lock beside the clone. The own checks gave ``OPEN``: eight passed
 and the placed-cell count missed at 63,919 cells, as listed. CI passed in
 1,214 s at that commit (run 57).
 
+Under the locked ``cells = 48000``, sign-off's size check passes release
+1.3's synthesized netlist at 56,881 cells, buffers and ties aside, against
+its bar of 72,000 (run 59 at ``7151c7c``). The whole sign-off on run 56's
+build with those limits gave ``SIGNOFF PASS lira_oct: 29 passed; not
+applicable: lock, frozen, antenna, levels, faults`` with run 53's figures
+(run 60), and CI passed in 1,409 s at that commit (run 61).
+
 Run 49, ``make signoff`` in a fresh clone of ``30c1efc`` (the block of
 ``3969c9d``, without the split), took 5,334 s, exited with status 0, and
 gave ``SIGNOFF PASS lira_oct: 30 passed; not applicable: frozen, antenna,

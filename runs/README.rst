@@ -70,6 +70,9 @@ Run  Commit     Stage reached            WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 56   14669e8    make signoff             +22.4 S   0 S        +7.9 S     0         0      17,090
 57   14669e8    CI, fresh clone          --        --         --         --        --     --
 58   9a3741a    latency trace, bench     --        --         --         --        --     --
+59   7151c7c    size check at 48,000     --        --         --         --        --     --
+60   7151c7c    sign-off on 56's build   +22.4 S   0 S        +7.9 S     0         0      17,090
+61   7151c7c    CI, fresh clone          --        --         --         --        --     --
 ===  =========  =======================  ========  =========  =========  ========  =====  ==========
 
 P is at placement with ideal clocks, T after the clock tree before repair,
@@ -119,6 +122,10 @@ signoff`` with the placed-cell check against 48,000 and the own checks read
 against the pending list, run 57 CI at the same commit, and run 58 the stage
 trace of the latency test. A first attempt of runs 56 and 57 at ``33d9084``
 is described there and has no number.
+Runs 59 to 61 are recorded in ``run59_size.rst``: run 59 is sign-off's
+size check under the locked ``cells = 48000`` on run 56's synthesized
+netlist, run 60 the whole sign-off on run 56's build with those limits, and
+run 61 CI at the same commit.
 The sign-off figures of run 07 are in ``runs/signoff.csv``; run 05's
 sign-off ran on the database before its ECO.
 Area is standard cells plus the 7,946 um2 of macros (run 01: the flow's design area).

@@ -51,7 +51,10 @@ own folder), and the own checks gave `OPEN`: eight passed and the
 placed-cell count missed, as listed (`runs/run56_cell_count.rst`). Sign-off's
 size check under the locked limits of `HEAD` passes release 1.3's
 synthesized netlist at 56,881 cells, buffers and ties aside, against its bar
-of 72,000 (run 59, `runs/run59_size.rst`).
+of 72,000 (run 59), and the whole sign-off on run 56's build with those
+limits gave `SIGNOFF PASS lira_oct: 29 passed; not applicable: lock, frozen,
+antenna, levels, faults` with run 53's figures (run 60); CI passed in 1,409 s
+(run 61). The records are in `runs/run59_size.rst`.
 
 Release 1.2 (commit `db076e5`, Release Notes, section 2) was made on the
 metal layers of release 1.1 and gave SIGNOFF PASS in run 23; release 1.1
@@ -128,7 +131,7 @@ the typical-only SRAM views and are estimates for paths through the macros.
 | Pins, outline, abstract, integration | release 1.0's | equal; two-copy check | equal (400 pins, 534 M7 rectangles); pass | run 53 |
 | ECO reroutes away from the change | 16,432 (release 1.1) | counted by class | 442, by class (Release Notes, section 1.4); none in the release ECO, which adds no cell | runs 43, 53 |
 | Bench, coverage, mutants | 666 / 999 / 8 | lock equal, pass | lock equal; 666 / 999 / 8; 845 of 847 lines, 376 of 379 branches; 30 of 30, 19 of 20 | run 53 sign-off |
-| CI | 1,081 s idle | about 20 min beside a flow run | 849 s at `203dfcc` beside run 53; 1,214 s at `14669e8` beside run 56 | runs 54, 57 |
+| CI | 1,081 s idle | about 20 min beside a flow run | 849 s at `203dfcc` beside run 53; 1,214 s at `14669e8` beside run 56; 1,409 s at `7151c7c` beside run 60 | runs 54, 57, 61 |
 
 The targets of releases 1.2, 1.1 and 1.0 and their figures are in the
 Lira-OCT Release Notes, sections 2.3, 3.3 and 4.4.
