@@ -593,7 +593,7 @@ clock tree                           1,706 register sinks, all 40 spare flops on
 
 In the full flow of run 14, the 40 groups held 920 cells (840 spare cells,
 1.27% of the 65,965 logic cells), every standard cell lay within 19.97 um of
-a group centroid, and ``make check-spare-grid`` passed on the signed-off
+a group centroid, and ``make check-spare-grid`` passed on its final
 database, as did equivalence and gate-level simulation. In run 42 the 40
 groups of 26 held 1,120 cells (1,040 spare cells, 1.63% of the 63,690 cells
 that ``make check-spare-grid`` counts), and every standard cell lay within

@@ -14,10 +14,10 @@ function are defined in the Lira-OCT Interface Specification, section 2, and
 the floorplan and grid in the Lira-OCT Floorplan and Power Grid.
 
 The block is handed off as the views of section 2, made by ``make views``
-from the signed-off database. The tables of sections 3 and 4 are printed by
-``scripts/views/integration_tables.py`` from a database and name it. Where a
-figure can only come from the signed-off run, it is given for an earlier run
-and named as such, and it is replaced when that run is signed off.
+from the release database, whose ECO results ``make views`` reads. The
+tables of sections 3 and 4 are printed by
+``scripts/views/integration_tables.py`` from a database and name it. A
+figure that is taken from an earlier run is named as such.
 
 2. Hand-off views
 =================
@@ -44,7 +44,7 @@ File                           Content and source
 ``lira_oct.func.sdc``          sign-off constraints, mode func
 ``lira_oct.shift.sdc``         sign-off constraints, mode shift
 ``lira_oct.common.tcl``        clocks, budgets and exceptions that both modes source
-``lira_oct_integration.rst``   the tables of sections 3 and 4 for the signed-off database
+``lira_oct_integration.rst``   the tables of sections 3 and 4 for the release database
 ``make_platform.py``           the script that derives the seven-metal technology
 =============================  ================================================================
 
@@ -368,7 +368,7 @@ check of the final netlist saw 256 bits leave each chain in order with one
 polarity (run 03). Capture is not timed, and no test patterns have been made.
 
 The chains of run 03 are given in the following table. ``make views`` traces
-them again in the signed-off database and writes the table with the first and
+them again in the release database and writes the table with the first and
 last flop of each chain to ``lira_oct_scan_chains.rst``.
 
 =====  ================  =================  ============  =====

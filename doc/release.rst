@@ -266,11 +266,12 @@ failing case, fixed in ``b14619f``.
 Release 1.2 lets a write clear an error counter (Lira-OCT Interface
 Specification, section 7.4). It is made on the metal layers of release 1.1
 with release 1.1's spare cells, and every cell, fill cell and base mask of
-release 1.1 stays in place. It is the block of commit ``db076e5`` and
-is signed off: run 23, ``make signoff`` in a fresh clone of that commit
-with an empty build folder, gave ``SIGNOFF PASS lira_oct: 31 passed; not
+release 1.1 stays in place. It is the block of commit ``db076e5``. It gave
+SIGNOFF PASS in run 23, ``make signoff`` in a fresh clone of that commit
+with an empty build folder: ``SIGNOFF PASS lira_oct: 31 passed; not
 applicable: antenna, levels, faults``, with sign-off's frozen check
-applicable and passed (section 2.5).
+applicable and passed (section 2.5). Release 1.2 is not signed off, because
+its 66,449 placed cells miss the required about 48,000.
 
 The RTL, flow scripts and constraints of release 1.1 are kept, so the build
 first rebuilds release 1.1's layout and proves it equal to the digest
@@ -450,9 +451,11 @@ signoff``.
 Release 1.1 adds spare cells for metal-only changes, recovers most of
 release 1.0's hold buffers at their causes, keeps release 1.0's die, macro
 positions, pins, feed points and abstract, and puts the committed views under
-sign-off. It is the block of commit ``f882de3`` and is signed off: run 18,
-``make signoff`` in a fresh clone of that commit with an empty build folder,
-gave ``SIGNOFF PASS lira_oct: 30 passed`` (section 3.5).
+sign-off. It is the block of commit ``f882de3``. It gave SIGNOFF PASS in
+run 18, ``make signoff`` in a fresh clone of that commit with an empty build
+folder: ``SIGNOFF PASS lira_oct: 30 passed`` (section 3.5). Release 1.1 is
+not signed off, because its 66,449 placed cells miss the required about
+48,000.
 
 Runs 13 and 14 had failed one check, electrical: one net of the window in
 pipe 0, 72 loads driven by a BUFx10 over 140 um of wire, most of it on M2 and
@@ -592,14 +595,16 @@ run times, and its figures equal run 17's.
 Release 1.0 of Lira-OCT is the block of commit ``3794386``, whose flow and
 ECO scripts are those of commit ``dfb5e54``. It was built by
 run 05 (``make signoff`` from an empty build folder, flow to GDS) with its
-routed-database ECO and signed off by run 07 (``signoff run
-signoff/lira_oct.toml --record`` on the ECO database). That run gave
-``SIGNOFF PASS lira_oct: 28 passed``, and the own checks and
+routed-database ECO, and it gave SIGNOFF PASS in run 07 (``signoff run
+signoff/lira_oct.toml --record`` on the ECO database): ``SIGNOFF PASS
+lira_oct: 28 passed``, and the own checks and
 the floorplan check passed on the same database. Run 05's own ECO stage
 stopped at fill, so the ECO was run again by ``make eco``, and a single
 uninterrupted ``make signoff`` at the release commit has not been run.
 ``signoff run signoff/lira_oct.toml --release`` on the ECO database, with
-the pending list empty, gave ``SIGNOFF PASS lira_oct: 29 passed``.
+the pending list empty, gave ``SIGNOFF PASS lira_oct: 29 passed``. Release
+1.0 is not signed off, because its 72,948 placed cells miss the required
+about 48,000.
 
 The views were made from the same database by ``make views`` (14 files,
 the abstract with 398 signal pins, 102 landings of each rail and 534 M7

@@ -4,7 +4,7 @@
 # =============================================================================
 
 # The Makefile defines ROOT, BUILD_DIR, PLATFORM, ORFS, ECO_RESULTS, NUM_CORES
-# and the stage macro. The base is the signed-off layout of make eco. A change
+# and the stage macro. The base is the routed layout of make eco. A change
 # is a patch file in Tcl that lists the spare cells it uses and the pins it
 # moves (Implementation Flow, section 7.5); METAL_PATCH names it. No patch is
 # part of the release: the stage is kept for the next functional change.

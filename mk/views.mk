@@ -4,7 +4,7 @@
 # =============================================================================
 
 # The Makefile defines ROOT, BUILD_DIR, PLATFORM, VIEWS and NUM_CORES. The
-# views are made from the signed-off database, the ECO variant; point
+# views are made from the release database, the ECO variant; point
 # VIEWS_RESULTS at another results folder to try them on an older run.
 VIEWS              ?= $(ROOT)/build/views
 VIEWS_RESULTS      ?= $(BUILD_DIR)/orfs/results/asap7/lira_oct/eco

@@ -169,7 +169,7 @@ mode = "func"
 # Committed views
 # -----------------------------------------------------------------------------
 
-# make views writes these from the signed-off database, and make views-commit
+# make views writes these from the release database, and make views-commit
 # copies them into views/.
 [[rebuilt]]
 committed = "views/lira_oct.lef"

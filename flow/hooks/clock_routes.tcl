@@ -94,7 +94,7 @@ proc lira_record_clock_estimates {} {
 # -----------------------------------------------------------------------------
 
 # A net fails when its route exceeds both the factor times its estimate and
-# its estimate plus the floor. The signed-off release 1.2 base, its 4_cts.odb
+# its estimate plus the floor. The release 1.2 base, its 4_cts.odb
 # routed again (1,167 clock nets, the same lengths as its own 5_1_grt.odb),
 # gave ratios of 16.9 at most, 2.19 at the 99th percentile and 1.20 at the
 # median. The large ratios are on nets of a few um, which the floor keeps
