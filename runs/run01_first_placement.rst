@@ -53,9 +53,9 @@ so the run was stopped.
 placed beside its clock pins and driven from the net one level above the
 nearest leaf, so that the macro sees about the latency of the registers.
 
-=====================================  ===========  ===========
-Figure                                 Run 01       Next run
-=====================================  ===========  ===========
-placed WNS at SS, func, ideal clocks   +2.4 ps      see run 02
-hold WNS after the tree, before repair -121.5 ps    see run 02
-=====================================  ===========  ===========
+=======================================  ===========  ===========
+Figure                                   Run 01       Next run
+=======================================  ===========  ===========
+placed WNS at SS, func, ideal clocks     +2.4 ps      see run 02
+hold WNS after the tree, before repair   -121.5 ps    see run 02
+=======================================  ===========  ===========
