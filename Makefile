@@ -271,7 +271,7 @@ ci-integration: place
 # The bench, its coverage and mutants, the check scripts' failing cases, the
 # flow through placement with its floorplan check, the early sign-off and the
 # two-copy check
-ci: mutants check-cases ci-flow early ci-integration
+ci: mutants check-cases spec-tests ci-flow early ci-integration
 
 # Own sign-off scripts, on the database that sign-off reads
 CHECKS_RESULTS   := $(ORFS_RESULTS)
@@ -281,6 +281,7 @@ CHECKS_FINAL_GDS := $(ECO_RESULTS)/6_final.gds
 CHECKS_FINAL_V   := $(ECO_RESULTS)/6_final.v
 include mk/checks.mk
 include mk/clock_routes.mk
+include mk/spec.mk
 
 # The whole flow from a clean build: the base up to its ECO, then the views,
 # the project's checks, their failing cases and sign-off. Each step after the
@@ -294,7 +295,7 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan-bad check-clock-routes-bad metal-eco-bad report-eco-wires-bad \
-	  early ci-integration || status=1; \
+	  early ci-integration spec-tests spec-tests-mutant || status=1; \
 	$(MAKE) --no-print-directory report-eco-wires || \
 	  grep -q "^FAIL: [0-9]* nets outside the ECO's lists changed" $(ECO_DIR)/eco_wire_changes.log || status=1; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \

@@ -190,10 +190,14 @@ stream is disabled is discarded.
 
 A waiting operation holds up every later operation of its pipe. Its pipe holds
 six of them (the queue and two read stages) and the input register two more.
-An operation of the other pipe that is in the input register behind one of
-the waiting pipe waits too. ``op_in_ready`` falls once the input register is
-full, so both pipes are then held up, because ``op_in`` is one port. A full
-window ends when acknowledgments advance the LWM or when the stream is reset.
+The first read stage does not read the state of the stream that the stamp
+stage holds, so an operation of the waiting operation's own stream that
+reaches that stage after the wait began stays there, and the pipe then holds
+five. An operation of the other pipe that is in the input register behind
+one of the waiting pipe waits too. ``op_in_ready`` falls once the input
+register is full, so both pipes are then held up, because ``op_in`` is one
+port. A full window ends when acknowledgments advance the LWM or when the
+stream is reset.
 
 3.3 Fence, park and release
 ---------------------------

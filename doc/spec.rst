@@ -116,7 +116,9 @@ stream disabled with LWM = NEXT = 0.
 Operations pass the two-entry input register of ``lira_op_merge`` (head and
 skid), which both pipes share, and are steered by ``descriptor[0]`` to the
 4-entry queue of their pipe. The issue has two stages. I1 reads the stream-state word (NEXT, LWM and
-enable). I2 takes the newest LWM by forwarding from the window's write buffer in
+enable). It does not read the stream held in I2, whose NEXT write would meet
+the read in the same cycle, so an operation of that stream waits in I1's read
+register until I2 has let its operation go. I2 takes the newest LWM by forwarding from the window's write buffer in
 the bank-write cycle after Y, and the newest NEXT from its own previous stamp. It checks the enable
 bit, the full window and the fence unit, then stamps the operation and writes
 NEXT under the write mask. Bits 55:48 of the word were planned for the offset

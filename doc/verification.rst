@@ -14,15 +14,16 @@ and do not depend on the RTL's internals. The bench is built by Verilator
 
 The files are listed in the following table.
 
-================================  ===================================================
-File                              Content
-================================  ===================================================
-``tb/lira_oct_tb.sv``             clocks, resets, stimulus, monitors and the runs
-``model/lira_ref_model.sv``       package ``lira_ref_model``, class ``reference_model``
-``sim/macros/*.sv``               simulation models of the four macro masters
-``design.json``                   sources, clocks, resets and the runs
-``tests/formal/fence/``           proofs of two fence-unit mutants (section 4.3)
-================================  ===================================================
+==================================  ===================================================
+File                                Content
+==================================  ===================================================
+``tb/lira_oct_tb.sv``               clocks, resets, stimulus, monitors and the runs
+``model/lira_ref_model.sv``         package ``lira_ref_model``, class ``reference_model``
+``sim/macros/*.sv``                 simulation models of the four macro masters
+``design.json``                     sources, clocks, resets and the runs
+``tests/formal/fence/``             proofs of two fence-unit mutants (section 4.3)
+``tests/spec/lira_oct_spec_tb.sv``  directed interface tests (section 3.4)
+==================================  ===================================================
 
 Release 1.3 folds release 1.2's RTL, model and bench patches, the tests for
 the mutant survivors and the ring-reset arm of the core port (section 3.3)
@@ -433,6 +434,79 @@ failing on the mutant or fault of its last column and passing without it.
        Specification, sections 7.3 and 9.3).
      - seed 23 mutant 9
 
+3.4 Directed interface tests
+----------------------------
+
+A second bench, ``lira_oct_spec_tb``, places the design alone and checks
+rules of the Interface Specification that the runs of the top-level bench do
+not check. It has no reference model, and each test checks the text of its
+section. ``make spec-tests`` builds it with Verilator and runs the tests of
+the following table, each under a wall-time limit of 120 s. A test passes
+only with its PASS line and exit status 0. CI runs the target, and ``make
+signoff`` runs it together with ``make spec-tests-mutant``, which applies
+seed 7 mutant 108 (section 4.3) to a copy of the sources and passes only
+when op_in_depth fails on it with its own verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Test
+     - Section
+     - Stimulus and check
+   * - op_in_depth
+     - 3.2
+     - A full window on one stream makes its operation wait. Operations are
+       offered back to back, with 1, 2 or 3 idle cycles between them, or with
+       0 to 4 from a fixed seed. They are of the waiting stream, of another
+       stream of its pipe, or end with one of the other pipe. The count
+       accepted before ``op_in_ready`` falls must be exactly 9, or 8 when the
+       followers are of the waiting stream and arrive after the wait began.
+       ``op_in_ready`` must stay high in every cycle until then and low for
+       the rest of the wait, nothing may leave ``op_out`` during the wait,
+       and the accepted operations must leave in order with consecutive
+       sequences after it. With ``op_out_ready`` held low, ``op_in_ready``
+       may fall only in the cycle after an accepted offer.
+   * - credit_r2
+     - 5.2
+     - Credit pulses held through the core reset or given at edges R0 to R4
+       after its release. ``CPL_CREDITS`` must count the pulses from R2 on.
+       The pulses before R3 break the receiver's rule of section 9.5 on
+       purpose.
+   * - regs_in_reset
+     - 7.1
+     - Reads and writes of ``STREAM_CMD``, ``CPL_CREDITS`` and the eight
+       error counters, and an ``ENABLE_ALL``, during the core reset, and a
+       ``STREAM_CMD`` write during initialization. Every access must answer
+       ERROR and have no effect.
+   * - disable_wait
+     - 3.2
+     - A DISABLE of a stream whose operation waits on a full window. The
+       waiting operation and those of its stream behind it must be
+       discarded and counted in ``OP_DISABLED`` without taking a sequence,
+       and an operation of another stream behind them must then be stamped.
+   * - release_channel
+     - 3.3, 8.1
+     - A fenced operation released while the output channel is full must
+       leave once ``op_out`` opens. A RESET of a stream whose released
+       operation waits for room must drop it, and the ABORT must cover it.
+   * - busy_window
+     - 6.3
+     - Ring requests that start inside the busy window must be dropped and
+       counted in ``RING_ERRORS``, and those outside it must be answered.
+   * - stream_rates
+     - 11
+     - One stream's operations alone, acknowledgments alone, and both
+       together with one acknowledgment for each operation that has left
+       ``op_out``. The rates must be 500, 333, and 250 of each per 1,000
+       cycles, within 5%.
+   * - interrupted_cmd
+     - 9.3
+     - Stream commands cut by a ring reset at many points. ``STATUS`` must
+       read the same whatever the outcome, repeated ENABLE, DISABLE and
+       ENABLE_ALL commands must leave the commanded state, and a repeated
+       RESET must give its own ABORT.
+
 4. Results
 ==========
 
@@ -680,13 +754,15 @@ proofs were not checked by a tool.
    * - seed 7, 108
      - ``lira_op_merge.sv`` 79
      - ``~skid_valid_q & ~skid_load`` stuck at 0 in ``accept_q``
-     - missed
-     - ``op_in_ready`` falls while the skid register is still empty: with
-       ``op_out`` held and an operation every 4 cycles the block takes 11
-       instead of 12. This breaks the rule that ``op_in_ready`` falls once
-       the two-entry input register is full (Interface Specification,
-       section 3.2). No test checks when ``op_in_ready`` falls, so the
-       mutant survives. The rate of section 11 stays 999.
+     - caught after the draw
+     - op_in_depth of the directed bench (section 3.4), ``make
+       spec-tests-mutant``: ``pipe 0 alone, 1 idle cycle: op_in accepted 7
+       operations behind a full window before op_in_ready fell, expected
+       8``. Six of its eight rounds fail. ``op_in_ready`` falls while the
+       skid register is still empty, which breaks the rule that it falls
+       once the two-entry input register is full (Interface Specification,
+       section 3.2). The locked bench does not check that rule, so the
+       ``mutants`` check still counts the mutant as a survivor.
    * - seed 23, 9
      - ``lira_ring_core_port.sv`` 90
      - ``abandon_q`` stuck at 0
@@ -782,6 +858,48 @@ in the two (for example in test=stream_reset, stream 60, RETIRE 19 to 20 at
 2,754 ns and at 2,755 ns). Both timings are legal. The cause has not been
 analysed.
 
+4.5 Directed interface tests
+----------------------------
+
+Run 65 ran ``make spec-tests`` at 4 threads: the eight tests of section 3.4
+passed in 92 s, most of it the Verilator build. op_in_depth saw the counts
+of the following table, and ``op_in_ready`` stayed high until the count and
+low for the rest of each wait.
+
+========================================  ============  ========  ====
+Round                                     Followers     Expected  Seen
+========================================  ============  ========  ====
+pipe 0, back to back                      own stream    9         9
+pipe 1 behind pipe 0, back to back        own stream    9         9
+pipe 0, 1 idle cycle                      own stream    8         8
+pipe 1, 2 idle cycles                     own stream    8         8
+pipe 1 behind pipe 0, 3 idle cycles       own stream    8         8
+pipe 0 behind pipe 1, 0 to 4 idle cycles  own stream    8         8
+stream 2 behind stream 0, 1 idle cycle    other stream  9         9
+op_out held, 1 to 4 idle cycles           mixed         --        11
+========================================  ============  ========  ====
+
+``make spec-tests-mutant`` in the same run built the bench on a copy of the
+sources with seed 7 mutant 108 and saw op_in_depth fail in six rounds: each
+round of the table above with idle cycles accepted one operation fewer, and
+in the round with ``op_out`` held ``op_in_ready`` fell in a cycle after no
+accepted offer.
+
+The first version of op_in_depth offered operations back to back only. It
+passed on the design and on the mutant alike (run 63). Rounds with idle
+cycles were then added and failed on the design with 8 operations accepted,
+where the earlier text of section 3.2 of the Interface Specification gave 9
+(run 64). The trace of the issue stages (``make depth-trace``) showed the
+waiting operation in I2, the next operation of its stream in the first read
+stage, the second read stage empty and the queue full. The first read stage
+does not read the state of the stream held in I2 (Block Specification,
+section 2.3), so the second stays empty. The input register held two
+operations when ``op_in_ready`` fell. Section 3.2 had been written from the
+back-to-back case. The depth behind a wait is no requirement of the block,
+so the text was corrected to give five in that case, and the RTL was left as
+it is. The round with another stream of the same pipe shows the second read
+stage in use when the rule allows it.
+
 5. Not covered
 ==============
 
@@ -806,9 +924,10 @@ The following items are not covered by the runs.
   its response and a new request frame, so the wait needs a core clock more
   than about 4 times slower than the ring clock, which neither mode has.
 * The order between streams and between pipes is free and is not checked.
-* The cycle in which ``op_in_ready`` falls. No test checks that it falls only
-  once the two-entry input register is full (Interface Specification, section
-  3.2), so seed 7 mutant 108 survives (section 4.3).
+* One stream's rates with acknowledgments offered in every cycle, whatever
+  the operations. Section 11 of the Interface Specification gives no figure
+  for it. An early version of stream_rates saw 167 operations and 333
+  acknowledgments per 1,000 cycles and was not kept as a check.
 * A DISABLE or ENABLE whose acknowledgments in flight leave bits set on
   either side of it. ``ENABLE_ALL`` in mid-traffic is covered by
   enable_all_in_traffic.

@@ -85,9 +85,10 @@ Open items:
   in the Verification Plan, section 4.3. Two rest on proofs of the fence
   unit that assume input rules of `lira_issue` which are not proved, and
   three on proofs written out by hand and not checked by a tool. Seed 7
-  mutant 108 lowers `op_in_ready` before the two-entry input register is
-  full, which the Interface Specification, section 3.2, now rules out, and
-  no test checks it.
+  mutant 108, which lowers `op_in_ready` before the two-entry input
+  register is full, is caught by op_in_depth of the directed interface
+  bench (`make spec-tests-mutant`, run 65), which sign-off's mutant check
+  does not run.
 - Shift mode is not simulated, so the `test_mode` arm of the reset
   synchronizer is not covered. A ring reset in the decode cycle of a clear is
   reached only by cutting one ring cycle to a core period.
@@ -98,7 +99,10 @@ Open items:
   the test top.
 - Repeated code: `eco/metal_eco.tcl` repeats about 12 lines of the ECO's
   route retry, and `flow/hooks/clock_split.tcl` and `flow/hooks/post_cts.tcl`
-  each find the clock nets driven by a buffer (12 lines).
+  each find the clock nets driven by a buffer (12 lines). The directed
+  interface bench repeats the locked bench's port declarations and design
+  instance (52 lines), since the locked bench cannot be changed to share
+  them.
 
 RTL freeze is at commit `17b9b7f`; the only RTL change since is release
 1.2's error-counter clear, folded in at `3a76fcd`. The figures below are
@@ -143,7 +147,8 @@ The project needs the machine's `signoff` command (the sign-off; only
 ASAP7 platform, Yosys with its built-in slang front end, OpenROAD, Verilator,
 Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), and, outside
 CI, Debian's `rumur` for the protocol models, SymbiYosys (`sby`) with Yices
-for the fence proofs, and GNU patch for the one-gate metal-only case.
+for the fence proofs, and GNU patch for the one-gate metal-only case and
+the mutant case of the directed interface tests.
 
 ## Use
 
@@ -155,8 +160,9 @@ It runs the bench, coverage and mutants through `signoff`, the project's
 own check scripts and report pictures on their failing cases, the flow
 through legalized placement with the floorplan check and its failing case,
 the placed-cell count of that database against `signoff/pending`,
-`signoff run --early` on the placed database, and the two-copy integration
-check on that database's abstract.
+`signoff run --early` on the placed database, the two-copy integration
+check on that database's abstract, and the directed interface tests of
+`tests/spec/` (`make spec-tests`, Verification Plan, section 3.4).
 
 `make fence-proofs` runs the proofs of two fence-unit mutants with SymbiYosys
 (Verification Plan, section 4.3), about 25 minutes outside CI, and checks
@@ -166,7 +172,8 @@ that a control mutant fails them.
 GDS with the clock-route check at global route, the ECO on the routed
 database, the views, the floorplan check, the own checks, the failing cases
 of the floorplan, clock-route, metal-only and ECO-wire checks, `early`,
-`ci-integration`, the ECO-wire count and `signoff run
+`ci-integration`, the directed interface tests and their mutant case
+(`make spec-tests-mutant`), the ECO-wire count and `signoff run
 signoff/lira_oct.toml`. It runs at 10 threads (`NUM_CORES`), the count at
 which the committed views were built, because a run repeats exactly only at
 a fixed thread count. Stage stamps hash the content of each stage's inputs
