@@ -198,10 +198,10 @@ placed cells                            63,919 without spares (run 53), 1.33 tim
                                         listed in ``signoff/pending`` as ``cell_count``
 port-register spread                    59.0 ps of 62.5 ps, 3.5 ps of margin left
 mutant survivors                        as in section 2.4; the bench is the locked one;
-                                        seed 7 mutant 108 breaks the input-register rule
-                                        of the Interface Specification, section 3.2,
-                                        which no test checks (Verification Plan,
-                                        section 4.3)
+                                        seed 7 mutant 108 is caught only by the directed
+                                        interface bench, which sign-off's mutant check
+                                        does not run (Verification Plan, sections 3.4
+                                        and 4.5)
 shift mode                              not simulated; the ``test_mode`` arm of the reset
                                         synchronizer is not covered
 SRAM views                              typical-only fakeram and fakeregfile models; the
@@ -249,6 +249,14 @@ its bar of 72,000 (run 59 at ``7151c7c``). The whole sign-off on run 56's
 build with those limits gave ``SIGNOFF PASS lira_oct: 29 passed; not
 applicable: lock, frozen, antenna, levels, faults`` with run 53's figures
 (run 60), and CI passed in 1,409 s at that commit (run 61).
+
+Run 67 was ``make signoff`` in a fresh clone of ``a0752eb``, which adds the
+directed interface tests and their mutant case (Verification Plan, section
+3.4), with the same block. It exited with status 0 after 6,784 s and gave
+``SIGNOFF PASS lira_oct: 29 passed; not applicable: lock, frozen, antenna,
+levels, faults`` with run 53's figures. The directed tests passed and caught
+seed 7 mutant 108, and the own checks gave ``OPEN`` with the placed-cell
+count missed as listed. CI passed in 1,306 s at that commit (run 66).
 
 Run 49, ``make signoff`` in a fresh clone of ``30c1efc`` (the block of
 ``3969c9d``, without the split), took 5,334 s, exited with status 0, and

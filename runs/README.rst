@@ -73,6 +73,12 @@ Run  Commit     Stage reached            WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 59   7151c7c    size check at 48,000     --        --         --         --        --     --
 60   7151c7c    sign-off on 56's build   +22.4 S   0 S        +7.9 S     0         0      17,090
 61   7151c7c    CI, fresh clone          --        --         --         --        --     --
+62   418a40c    CI, fresh clone          --        --         --         --        --     --
+63   418a40c    directed tests, bench    --        --         --         --        --     --
+64   418a40c    directed tests, failed   --        --         --         --        --     --
+65   a0752eb    directed tests, mutant   --        --         --         --        --     --
+66   a0752eb    CI, fresh clone          --        --         --         --        --     --
+67   a0752eb    make signoff             +22.4 S   0 S        +7.9 S     0         0      17,090
 ===  =========  =======================  ========  =========  =========  ========  =====  ==========
 
 P is at placement with ideal clocks, T after the clock tree before repair,
@@ -126,6 +132,11 @@ Runs 59 to 61 are recorded in ``run59_size.rst``: run 59 is sign-off's
 size check under the locked ``cells = 48000`` on run 56's synthesized
 netlist, run 60 the whole sign-off on run 56's build with those limits, and
 run 61 CI at the same commit.
+Runs 62 to 67 are recorded in ``run63_spec_tests.rst``: run 62 is CI after
+the document corrections, runs 63 and 64 the first two versions of the
+directed interface bench, run 65 its final version with mutant 108 and the
+stage trace, run 66 CI with the directed tests, and run 67 ``make
+signoff`` at the same commit.
 The sign-off figures of run 07 are in ``runs/signoff.csv``; run 05's
 sign-off ran on the database before its ECO.
 Area is standard cells plus the 7,946 um2 of macros (run 01: the flow's design area).

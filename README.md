@@ -56,6 +56,17 @@ limits gave `SIGNOFF PASS lira_oct: 29 passed; not applicable: lock, frozen,
 antenna, levels, faults` with run 53's figures (run 60); CI passed in 1,409 s
 (run 61). The records are in `runs/run59_size.rst`.
 
+The directed interface tests of `tests/spec/` (Verification Plan, section
+3.4) pass, and their op_in_depth test catches seed 7 mutant 108. Run 67,
+`make signoff` at 10 threads in a fresh clone of `a0752eb` with an empty
+build folder, exited with status 0 after 6,784 s: the block was rebuilt
+with run 53's figures, sign-off gave `SIGNOFF PASS lira_oct: 29 passed; not
+applicable: lock, frozen, antenna, levels, faults`, the views were rebuilt
+equal, the directed tests passed and caught the mutant, and the own checks
+gave `OPEN` with the placed-cell count missed as listed. CI passed in
+1,306 s at that commit (run 66). The records are in
+`runs/run63_spec_tests.rst`.
+
 Release 1.2 (commit `db076e5`, Release Notes, section 2) was made on the
 metal layers of release 1.1 and gave SIGNOFF PASS in run 23; release 1.1
 (`f882de3`, section 3) in run 18 and release 1.0 (`3794386`, section 4) in
@@ -135,7 +146,7 @@ the typical-only SRAM views and are estimates for paths through the macros.
 | Pins, outline, abstract, integration | release 1.0's | equal; two-copy check | equal (400 pins, 534 M7 rectangles); pass | run 53 |
 | ECO reroutes away from the change | 16,432 (release 1.1) | counted by class | 442, by class (Release Notes, section 1.4); none in the release ECO, which adds no cell | runs 43, 53 |
 | Bench, coverage, mutants | 666 / 999 / 8 | lock equal, pass | lock equal; 666 / 999 / 8; 845 of 847 lines, 376 of 379 branches; 30 of 30, 19 of 20 | run 53 sign-off |
-| CI | 1,081 s idle | about 20 min beside a flow run | 849 s at `203dfcc` beside run 53; 1,214 s at `14669e8` beside run 56; 1,409 s at `7151c7c` beside run 60 | runs 54, 57, 61 |
+| CI | 1,081 s idle | about 20 min beside a flow run | 849 s at `203dfcc` beside run 53; 1,214 s at `14669e8` beside run 56; 1,409 s at `7151c7c` beside run 60; 1,306 s at `a0752eb` beside run 67 | runs 54, 57, 61, 66 |
 
 The targets of releases 1.2, 1.1 and 1.0 and their figures are in the
 Lira-OCT Release Notes, sections 2.3, 3.3 and 4.4.
